@@ -148,7 +148,8 @@ FFT interface
 
 A transfer completes at a rising edge of ``clk`` where ``fft_valid`` and
 ``fft_ready`` are both 1. ``fft_ready`` comes from a register and depends only
-on the free space of the output FIFO, never on ``fft_valid``. The FFT delivers
+on the free space of the output FIFO, the core reset and the resend after
+it, never on ``fft_valid``. The FFT delivers
 symbol s of both carriers completely, in any interleaving of the carriers,
 before any subcarrier of symbol s+1, and each carrier carries exactly 4,096
 subcarriers per symbol, in increasing bin order.
@@ -315,8 +316,18 @@ register file is their master copy and returns what software wrote.
      - last ramp the solver committed for chain c: i = 0 carrier 0 start
        phase, 1 carrier 1 start phase, 2 slope; [23:0], in 2^-24 turns
 
-Status and counters are copied from the core every few ``reg_clk`` cycles,
-so a read can be up to 16 ``reg_clk`` cycles old. Counters wrap.
+Counters, LAST_PASS, RAMP and STATUS.solver_busy are copied from the core
+every few ``reg_clk`` cycles, so a read can be up to 16 ``reg_clk`` cycles
+old. STATUS.commit_pending, STATUS.resend_busy and the sticky bits are kept
+in the register file and are current. Counters wrap. A chain that cannot be
+fitted (fewer than two used subbands on carrier 0, or none on carrier 1)
+counts as rejected in REJECT_COUNT and LAST_PASS.
+
+STATUS.core_reset is set whenever the core is in reset while the register
+file is out of reset, so after both resets it is set unless ``rst_n`` is
+released first. A commit and the resend after a register reset complete at a
+symbol boundary: while the FFT sends nothing, accesses that wait for them wait
+as long.
 
 Meeting requests
 ~~~~~~~~~~~~~~~~

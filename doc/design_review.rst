@@ -1,0 +1,194 @@
+Bolsena-BSC design review
+=========================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it and recomputing its budgets. Only faults
+that could be shown with a failing case were kept. Rows R1 to R14 come from
+the first review. Rows S1 to S5 come from a second review of the fixed plan,
+which looked again at the solver's fit, the layer commit and the resets. Each
+fix is now part of the specification (*Bolsena-BSC specification*) or of
+*Bolsena-BSC interface*.
+
+The last column names the testbench run by its plusarg or the flow run that
+covers the row. *Bolsena-BSC verification plan* describes both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - serious
+     - Chain 3's layer 0 weight has been written but not its layer 1 weight
+       when a solver ramp commit flips the single bank bit. The
+       half-written set and a layer 1 weight two commits old come into
+       force, and the next flip brings back weights that were replaced.
+     - Ramp and layer weights are separate groups, each with its own shadow,
+       arm bit and bank bit, and both bank bits travel with the data. After
+       a flip the new active set is copied into the new shadow.
+     - ``+test=registers`` (a weight write half done while ramp commits
+       land, and both commits on one boundary)
+   * - R2
+     - serious
+     - ``rst_n`` falls 200 ps after an edge. A synchronously reset
+       ``fft_ready`` is still 1 at the next edge, so the FFT hands over a
+       subcarrier that the reset then drops. ``reg_ack`` (up to 8.1 ns) and
+       ``layer_valid`` fail the same way.
+     - The three handshake outputs are gated at the port by the
+       synchronizer's asynchronously asserted output.
+     - ``+test=reset_phases`` (each reset asserted at several clock phases
+       in mid-traffic, with a checker that no transfer completes in reset)
+   * - R3
+     - serious
+     - Software programs the core while ``rst_n`` is held and ``reg_clk``
+       runs. The writes are dropped or acknowledged without effect, and the
+       core later runs on reset values. A later ``rst_n`` pulse alone also
+       clears the core's copies without notice.
+     - The register file is the master copy. Accesses during a core reset
+       complete there, ``STATUS.core_reset`` records the reset, and every
+       core setting is sent again before ``fft_ready`` rises.
+     - ``+test=core_reset`` (settings written during the reset and checked
+       after it, a reset after set-up, an access in the first cycle after the
+       release)
+   * - R4
+     - serious
+     - A counter behind its own clock gate gets ``rst_n`` while its enable
+       is low. The gate passes no edge, the synchronous reset never lands,
+       and the counter is unknown from power-up.
+     - ``bsc_clock_gate`` ORs the domain's synchronized reset into its
+       enable.
+     - Four-state reset simulation with no unknown control output, and
+       ``+test=both_resets`` from a random start state
+   * - R5
+     - serious
+     - The residual summed the Im parts of the pilots, which grow with the
+       amplitude. A strong chain with a 3 degree fit error sums about
+       110,000 and a blocked chain with a random fit about 42,000, so no
+       fixed threshold separates them.
+     - Ratio test: Im energy under T times Re energy, both added up in the
+       residual pass.
+     - Model tests, and ``+test=solver`` (strong and weak chains, good and
+       random fits)
+   * - R6
+     - serious
+     - At the block's estimated 1.3 to 1.6 W/mm2 and 50 um checkerboard
+       bumps, the kit's measured case gives the top 2.2 to 2.7% with point
+       sources. The planned top share of 1.8% could not hold, while the
+       partition's share was three times its measured 0.2%.
+     - Shares of 0.4% in the partition and 2.0% at the top. One VDD and one
+       VSS M9 strap per bump column, sources along each strap under each
+       bump, and the worst-placed partition checked.
+     - IR runs at both levels on the virus, and the bump script's sources
+       checked against the pin and strap geometry
+   * - R7
+     - serious
+     - Both workloads ran valid every cycle at full scale, so clocks, flops
+       and multipliers switched alike. Only the pilot path and the solver
+       differed, under 10% of the power, so the 20% margin could not be
+       shown.
+     - The sustained workload uses the real occupancy (3,168 of 4,096 bins,
+       the rest zero) and pilots in one symbol of fourteen.
+     - Power estimate of ``+test=workload`` and ``+test=virus`` on the
+       synthesized netlist, then on the routed database
+   * - R8
+     - minor
+     - After a core reset in mid-symbol the first transfer counts as
+       subcarrier 0, so the pilots, the QPSK index and the SRAM address are
+       wrong for the rest of the symbol.
+     - Each carrier is unsynchronized until its tag changes, and that
+       partial symbol captures no pilots and starts no pass.
+     - ``+test=core_reset`` (reset in mid-symbol)
+   * - R9
+     - minor
+     - A threshold write lands halfway through a pass, so chains 0 to 3 and
+       4 to 7 are judged against different thresholds.
+     - The solver latches its settings when a pass starts.
+     - ``+test=solver`` (threshold written during a pass)
+   * - R10
+     - minor
+     - A pass still running when symbol s+2 starts reads a bank that is
+       being written again.
+     - The pass is stopped at the first transfer of s+2, discarded and
+       counted as an overrun.
+     - ``+test=overrun`` (``CONTROL.solver_slow``)
+   * - R11
+     - minor
+     - With ``scan_en`` held at 1 in the flow, the timer propagated no clock
+       through the clock gates, so gated registers were untimed in shift and
+       shift hold misses would first appear at sign-off.
+     - The flow leaves ``scan_en`` free. Only the sign-off modes hold it.
+     - Sign-off timing in ``shift`` at both corners
+   * - R12
+     - minor
+     - The output FIFO had no stage in the latency table and cost one of the
+       two spare cycles.
+     - The output register is the FIFO's head and is loaded directly while
+       the FIFO is empty.
+     - ``+test=workload`` (figure ``latency_cycles``, at most 15)
+   * - R13
+     - minor
+     - The SRAM view used for power kept its 0.129 mW leakage, so each SRAM
+       counted 2.63 mW instead of 2.5 mW.
+     - The copy drops the internal and leakage power.
+     - Power report lists 2.5 mW for each SRAM
+   * - R14
+     - minor
+     - The equalizer group in the middle of the north edge split the FFT
+       group, so the abutting FFT would span the edge with a gap.
+     - FFT group contiguous from the west corner, equalizer group at the
+       east end.
+     - Pin script output and the top's floorplan check of pin sides and
+       order
+   * - S1
+     - serious
+     - With the real occupancy, subbands 0 and 15 hold no occupied pilot,
+       and their zero sums give meaningless angles that enter the unwrap and
+       the fit. Subbands 1 and 14 hold 6 of 32 pilots but stood at their
+       centre bin with full weight.
+     - ``OCCUPIED`` gives the occupied range. Subbands with no occupied pilot
+       are left out, and partly filled ones stand at the mean bin of their
+       occupied pilots with their pilot count as weight.
+     - Model test of the guard subbands, ``+test=solver`` (real occupancy,
+       a noise-free chain fits exactly) and ``+test=workload``
+   * - S2
+     - serious
+     - Weight writes after the commit bit went into the armed set, and the
+       partitions were armed one at a time, so a boundary falling between
+       two arm writes flipped some partitions a symbol before the others.
+     - One arm write reaches all eight partitions in the same cycle. Weight
+       writes wait while a commit is pending, and
+       ``STATUS.commit_pending`` shows it.
+     - ``+test=registers`` (a weight write waits while a commit is pending,
+       and all chains switch at the same subcarrier)
+   * - S3
+     - serious
+     - The copy after a flip started at the boundary and overwrote the old
+       bank while subcarriers of the old symbol were still on their way to
+       the layer multipliers.
+     - The copy starts only after the last old-bank subcarrier has passed
+       the multipliers and is done 16 cycles after the boundary. No shadow
+       or arm write is issued until it is done.
+     - ``+test=virus`` (a commit every symbol with every output checked
+       bit for bit) and ``+test=registers``
+   * - S4
+     - serious
+     - The register file kept only the last written weights, so the resend
+       after a core reset could not restore the committed weights. The core
+       came back with weights that software had written but not committed.
+     - The committed and pending sets are kept apart. The committed set is
+       loaded as the active set before ``fft_ready`` rises, and the pending
+       set goes to the shadow.
+     - ``+test=core_reset`` (commit, write new weights, reset the core,
+       check both sets) and ``+test=both_resets``
+   * - S5
+     - serious
+     - After a register reset alone the register file returned to reset
+       values while the core kept its old settings, so software read back
+       values that were not in force.
+     - The reset values are sent again and applied together at a symbol
+       boundary, and the sticky ``STATUS.settings_lost`` tells software.
+     - ``+test=reg_reset`` and ``+test=both_resets``

@@ -1,0 +1,172 @@
+Bolsena-BSC integration notes
+=============================
+
+Bolsena-BSC (``bsc``) is handed to chip integration as a hard block of
+728 x 200 um in ASAP7. It abuts the FFT and the equalizer on its north edge
+and takes its register port and test pins on its west edge. The modem has
+two of them, each with its own ports, register port and test pins. Inside,
+the block holds a spine of top-level logic along the north edge and eight
+chain partitions below it. *Bolsena-BSC specification* derives its
+floorplan, clocks and budgets, and *Bolsena-BSC interface* specifies its
+ports and registers.
+
+Views
+=====
+
+The Makefile builds every view from a clean checkout. None of them is
+committed to the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - The block with its eight partitions and the kit's standard cells
+       merged in. The kit has only an abstract view of ``fakeram_256x64``,
+       so the 32 SRAMs appear as references without geometry, and the chip
+       must supply the memory's layout.
+   * - LEF
+     - Outline, pins, routing obstructions and the supply pins on M9.
+   * - Liberty
+     - Timing view of the block in ``func`` at the slow and the fast
+       corner, with the clock insertion delay of its trees.
+   * - netlist
+     - Verilog of the top and of the partition after routing, with the scan
+       chains stitched.
+   * - SPEF
+     - Parasitics of the top and of the partition at each corner.
+   * - SDC
+     - The ``func`` and ``shift`` modes.
+   * - pin order
+     - ``flow/top/pin_order.txt``, the order that the pin script used on the
+       north and west edges.
+   * - IR maps
+     - Static drop of VDD and VSS for the sustained workload and for the
+       power virus.
+   * - timing reports
+     - Each level in each mode at each corner.
+
+The kit's SRAM model is typical only, so every figure that rests on the SRAM
+timing is an estimate.
+
+Placing the block
+=================
+
+The block is placed R0 so that its north edge faces the FFT and the
+equalizer. The FFT's pins must meet the FFT group from the west corner, in
+the bit-interleaved order of the pin-order file, and the equalizer's pins
+the equalizer group at the east end. The block uses every layer from M1 to M9
+over its whole area, so chip-level wires go around it. The block's own grid
+ends in M9 straps, one VDD and one VSS strap under each column of a
+50 um checkerboard of bumps. The top's IR run assumes that grid centred on
+the block. A chip that places the bumps elsewhere relative
+to the block must repeat that run.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - frequency
+     - notes
+   * - ``clk``
+     - 1,105.92 MHz in ``func``, 100 MHz in ``shift``
+     - Core clock, nine times the 122.88 MHz sample base. It enters on the
+       north edge beside the equalizer group.
+   * - ``reg_clk``
+     - 122.88 MHz in ``func``, 100 MHz in ``shift``
+     - Register clock, asynchronous to ``clk``. It enters on the west edge.
+   * - ``rst_n``
+     - at least 8 ``clk`` cycles low
+     - Core reset, active low, asserted asynchronously.
+   * - ``reg_rst_n``
+     - at least 4 ``reg_clk`` cycles low
+     - Register reset, active low, asserted asynchronously.
+
+The block's timing assumes 27 ps of setup and 8 ps of hold uncertainty on
+both clocks. Each clock's insertion delay into the block is in the Liberty
+view, so the chip's clock tree can balance the block against its neighbours.
+
+Both resets are synchronized inside the block, so the chip may assert them
+at any time and release them without regard to the clocks. Either may be used
+alone, and *Bolsena-BSC interface*, section Resets, gives what happens.
+``fft_ready``, ``layer_valid`` and ``reg_ack`` fall as soon as their
+domain's reset pin falls, which is the only time they change away from a
+clock edge. After a core reset ``fft_ready`` stays low until the register
+file has sent every setting again, and after a register reset the register
+port waits until the defaults are back in the core. In ``scan_mode`` the
+reset pins drive the resets directly.
+
+Boundary timing
+===============
+
+The block is closed against the port budgets of *Bolsena-BSC
+specification*, section Port budgets: 450 ps from the FFT, 360 ps to and
+from the equalizer and 3.7 ns each way on the register port, with a
+``BUFx4_ASAP7_75t_L`` driving each input and 5 fF on each output. Every FFT
+input is captured by a register under its pin, and every equalizer output
+and ``fft_ready`` come from a register under their pins, so the block adds
+little wire to the chip's side of these paths.
+
+Power
+=====
+
+The block has one supply net, VDD, and one ground net, VSS, both reached on
+its M9 straps. It is signed off at SS, 0.63 V. Under the power virus the
+block draws an estimated 190 to 230 mW, of which the 32 SRAMs count 80 mW.
+The specification, section Power grid and IR drop, gives the drop budget,
+which leaves the chip's package and bumps outside the block.
+
+Test
+====
+
+The block has 35 scan chains, each with its own ``scan_in`` and ``scan_out``
+pin on the west edge, shifted at 100 MHz on both clocks with ``scan_en`` and
+``scan_mode`` at 1. In functional use ``scan_en`` and ``scan_mode`` must be
+tied to 0 and ``scan_in`` to any fixed value. ``scan_mode`` holds the SRAMs
+disabled, so the SRAMs are not covered by scan, and the block has no memory
+self-test.
+
+Instantiation
+=============
+
+The block has no parameters. An instance looks like this:
+
+.. code-block:: systemverilog
+
+   bsc u_bsc0 (
+     .clk           (core_clk),
+     .rst_n         (core_rst_n),
+     .reg_clk       (ctrl_clk),
+     .reg_rst_n     (ctrl_rst_n),
+     .fft_valid     (fft0_valid),
+     .fft_ready     (fft0_ready),
+     .fft_data      (fft0_data),       // [191:0], chain c at [24c+23:24c]
+     .fft_symbol    (fft0_symbol),     // [3:0]
+     .fft_carrier   (fft0_carrier),
+     .layer_valid   (eq0_valid),
+     .layer_ready   (eq0_ready),
+     .layer_data    (eq0_data),        // [63:0], layer l at [32l+31:32l]
+     .layer_symbol  (eq0_symbol),      // [3:0]
+     .layer_carrier (eq0_carrier),
+     .reg_req       (bsc0_reg_req),
+     .reg_write     (bsc0_reg_write),
+     .reg_addr      (bsc0_reg_addr),   // [11:0]
+     .reg_wdata     (bsc0_reg_wdata),  // [31:0]
+     .reg_ack       (bsc0_reg_ack),
+     .reg_rdata     (bsc0_reg_rdata),  // [31:0]
+     .scan_en       (test_scan_en),
+     .scan_mode     (test_scan_mode),
+     .scan_in       (bsc0_scan_in),    // [34:0]
+     .scan_out      (bsc0_scan_out)    // [34:0]
+   );
+
+After both resets the block runs with its register defaults: unit layer
+weights, zero ramps, the solver enabled, pilots in symbols with tag 2 and the
+occupancy of a full 400 MHz carrier. ``STATUS.settings_lost`` reads 1 until
+software clears it. Software then sets ``PILOT_MASK`` for the tags that carry
+pilots, the carrier spacing and the threshold, writes the layer weights and
+commits them.

@@ -1,0 +1,284 @@
+Bolsena-BSC verification plan
+=============================
+
+The combiner is checked against its specification at three levels. A Python
+reference model gives the expected results. A self-checking top-level
+testbench, written from the specification and the model rather than from
+the RTL, runs the design through its workloads, its registers and its resets.
+The sign-off command then runs that testbench on the RTL and on the netlists,
+measures coverage and mutants, and checks equivalence, timing and layout. A
+few scripts of our own cover the targets that the command does not measure.
+
+The rules of the specification (*Bolsena-BSC specification*) and of
+*Bolsena-BSC interface* are the reference. Where the RTL and a check
+disagree, the specification decides which one is wrong, and the check is not
+bent to fit the RTL.
+
+Reference model
+===============
+
+``model/bsc_model.py`` is bit-true wherever section Arithmetic of the
+specification defines the data path to the bit: the pilot sequence,
+derotation, snapshot words, subband sums with the occupancy rule, the sine
+table, rotation, layer weights and the combiner. It computes the solver in
+real numbers as that section defines it, and its ``Block`` class follows the
+commit rules at the level of transfers and register accesses.
+``model/channel.py`` makes chain channels with a given delay, phase,
+amplitude and noise, with the guard bins empty.
+
+The model has its own tests, which run in CI in under 20 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - checks
+   * - sine table
+     - symmetry and end points of the quarter-wave table
+   * - rotation and saturation
+     - a known vector, and the corner cases of every ``sat``
+   * - pilot sequence
+     - the first values of the LFSR for a few carriers and tags
+   * - noise-free fit
+     - delay and phase come back within the solver tolerances
+   * - guard subbands
+     - a chain at a constant 3 rad with empty edge subbands gives slope 0
+       and phase 3 rad and passes a tight threshold (review row S1)
+   * - ratio test
+     - a strong chain with a 3 degree fit error and a weak blocked chain
+       with a random fit fall on the right sides of the threshold (R5)
+   * - carrier alignment
+     - a delay that wraps many turns is brought across the carrier spacing
+
+Each of these tests must be seen to fail once on a deliberately broken
+function before it is trusted, and the breakage is never committed.
+
+``tests/gen_cases.py`` uses the model to write the bench's case files into
+``tests/cases/``, such as the pilot bins of a pilot symbol with the expected
+ramps and decisions. Each case file names the command that generated it.
+
+Testbench
+=========
+
+The testbench ``bsc_tb`` drives the FFT, equalizer and register ports and
+checks every output against the model's arithmetic. Its scoreboard computes
+each output subcarrier from the inputs, the ramp in force and the layer
+weights in force. The ramp in force is read back from the ``RAMP`` registers
+after each commit, or is zero after a core reset, and the scoreboard applies
+a commit exactly at the boundary where it takes effect. A wrong bit in any
+output fails the run. Checkers that are always on:
+
+- No transfer completes on the FFT, equalizer or register port while the
+  domain behind it is in reset.
+- Outputs come in input order with the tags of their input.
+- ``reg_ack`` is 1 for exactly one cycle per access, and ``reg_rdata`` is 0
+  for a write.
+- Every control output is known, and has its reset value, once reset has
+  acted.
+
+The bench runs once for each plusarg in the table, at most twelve runs, all
+of them together in under 40 s of simulation. ``clk`` runs at the period
+given by ``+period_ns`` and ``reg_clk`` at 8.138 ns, with its phase to
+``clk`` changed from run to run. A run passes when its last line is
+``BENCH PASS`` and nothing failed. The bench has a watchdog, reaches nothing
+inside the design, and also runs in the simulator in four states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - run
+     - stimulus
+     - what it covers
+   * - ``+test=workload``
+     - The sustained workload of the specification: saturated input,
+       ``layer_ready`` high, tags 0 to 13 with pilots in one symbol of
+       fourteen, typical amplitudes, real occupancy.
+     - Bit-true outputs, the throughput, latency and commit figures below,
+       and the activity for the sustained power (R7, R12, S1).
+   * - ``+test=virus``
+     - The power virus: full-scale random data in every bin, pilots in
+       every symbol, the solver in every symbol and a layer-weight commit
+       every symbol.
+     - Bit-true outputs across a commit at every boundary (S3) and the
+       activity for the virus power and the IR sign-off (R7).
+   * - ``+test=backpressure``
+     - Random ``layer_ready`` with long and short stalls.
+     - No loss, order and tags kept, ``fft_ready`` independent of
+       ``fft_valid`` and low in time to protect the FIFO.
+   * - ``+test=registers``
+     - Every register, unlisted addresses, weight writes and layer commits,
+       and solver ramp commits landing while a weight update is half done.
+     - Reset values and access types, R1 (both groups apart, both commits
+       on one boundary), S2 (a weight write or commit while a commit is
+       pending waits, and all chains switch at the same subcarrier), S3.
+   * - ``+test=solver``
+     - Strong and weak chains with good and random fits, a threshold write
+       during a pass, the real occupancy and a noise-free chain.
+     - Accept and reject (R5), settings latched per pass (R9), the guard
+       subbands (S1), ``RAMP`` within the solver tolerances, outputs
+       bit-true with the read-back ramp.
+   * - ``+test=overrun``
+     - ``CONTROL.solver_slow`` with back-to-back pilot symbols.
+     - ``OVERRUN_COUNT`` and no commit from a stopped pass (R10).
+   * - ``+test=core_reset``
+     - ``rst_n`` alone at its minimum length in mid-traffic and in
+       mid-symbol, settings written during the reset, weights written but
+       not committed before it.
+     - The partial symbol captures no pilots and starts no pass (R8),
+       settings in force after the resend (R3), committed and pending
+       weights restored (S4), an access in the first cycle after the
+       release.
+   * - ``+test=reg_reset``
+     - ``reg_rst_n`` alone at its minimum length while traffic runs.
+     - ``STATUS.settings_lost``, the core keeps running, the reset values
+       take effect together at a boundary (S5), an access in the first cycle
+       after the release.
+   * - ``+test=both_resets``
+     - Both resets together at their minimum lengths, from a random start
+       state after random traffic and settings.
+     - Every counter and control output known and at its reset value (R4),
+       the weights and settings after the resend (S4, S5).
+   * - ``+test=reset_phases``
+     - Each reset asserted at several phases of its clock in mid-traffic,
+       and in each cycle of a transfer across the register crossing.
+     - No transfer completes in reset (R2), and the crossing recovers from
+       every phase.
+
+The workload run prints three figures, which the sign-off command holds to
+the goals of the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - meaning
+     - goal
+   * - ``subcarriers_per_kcycle``
+     - 1000 x accepted transfers / cycles of the measured window
+     - at least 1000
+   * - ``latency_cycles``
+     - longest time from the accepting edge to ``layer_valid`` with the
+       result
+     - at most 15
+   * - ``commit_boundaries``
+     - symbol boundaries from the end of a pilot symbol to the first
+       subcarrier that uses its ramp
+     - at most 2
+
+Assertions in the RTL
+---------------------
+
+Some rules are only visible inside the design, and the bench may not reach
+there. They must be written as assertions in the RTL, so that every bench
+run that exercises them fails if one fires:
+
+- The data of a register crossing does not change while its request is open.
+  The crossing's maximum-delay constraint rests on this.
+- The top issues no shadow or arm write on the solver bus in the cycle in
+  which ``symbol_start`` is 1 nor in the 15 cycles after it.
+- The solver's arm write never falls in a cycle with ``symbol_start`` at 1.
+
+Sign-off checks of function
+===========================
+
+The sign-off command runs the bench on the RTL, on the synthesized netlist
+and on the final netlist, from random start states and from all ones. From
+the first landing whose bench passes, it also draws mutants of the RTL and
+requires the bench to catch 26 of 30 over all modules and 14 of 20 more in
+control logic. A surviving mutant gets a better test, and the design is never
+changed to remove one. From RTL freeze on, the bench must reach 90% of the
+RTL's lines and branches. Every coverage exclusion carries its reason.
+
+A run that fails stays in the bench and is listed as a miss in
+``tb/pending`` with its cause, and so does a surviving mutant until its
+better test lands.
+
+Equivalence is proved on every landing: the last netlist of the partition's
+flow, after the scan flops are swapped in, is proved equal to the RTL with
+``scan_en`` held at 0 and the scan outputs removed. The sign-off command
+proves the final netlist of each level against the synthesized one and the
+RTL.
+
+Our own scripts
+===============
+
+These scripts cover targets of the specification that the sign-off command
+does not measure. Each must be seen to fail once on a bad input, which is
+kept under ``tests/cases/`` with a make target that expects the failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - script
+     - what it checks
+     - bad input
+   * - partition floorplan check (``make check-chain``)
+     - Utilization, SRAM halos, all ports on the north edge, SRAM
+       orientation (west column MY, east R0, flush, at the south end),
+       routing layers M1 to M6, every flop but synchronizer stages a scan
+       flop.
+     - a placed partition with a pin on the west edge
+   * - top floorplan check
+     - Pin sides, and pin order against the committed pin-order file,
+       partition placement and orientation, channels of at most 10 um,
+       signals on M2 to M7, supply straps on M7 to M9.
+     - a top with two FFT pins swapped
+   * - scan shift simulation
+     - A pattern shifted through each of the 35 chains of the stitched
+       netlist in ``shift`` comes out intact after the chain's length.
+     - a netlist with one chain broken
+   * - four-state reset simulation
+     - From an all-unknown start, both resets at their minimum lengths leave
+       no control output unknown (``fft_ready``, ``layer_valid``,
+       ``reg_ack`` and every partition's ``sol_rdata``).
+     - a counter behind a clock gate without the reset in its enable (R4)
+   * - flat timing
+     - The top and the eight partitions timed together, each partition with
+       its own netlist and parasitics, in both modes at both corners.
+     - a partition netlist with a slow path across its port
+   * - power ratio
+     - Standard-cell power of the virus at least 1.20 times that of the
+       sustained workload, on the synthesized netlist and on the routed one.
+     - two power reports with equal totals
+   * - threshold voltage mix
+     - SLVT cells at most 28% of instances at each level and over the block.
+     - a netlist mapped to SLVT alone
+   * - bump sources
+     - The IR source points lie on the M9 straps of their own rail, under
+       the footprints of that rail's bumps.
+     - a source file with one rail's points on the other rail's strap
+
+The constraints set no slew limit on clock paths. If one is added, a script
+must measure the slew at every pin of the clock trees on the final layout,
+at each corner and mode, and fail where one is over.
+
+Continuous integration
+======================
+
+Every landing runs, in about 20 minutes:
+
+- the model's tests
+- the sign-off command's lock, design and bench checks, with mutants from the
+  first passing bench and coverage from RTL freeze
+- the partition's flow through global placement, which fails on an
+  unconstrained endpoint, a constraint that matches nothing, an illegal macro
+  or an unconnected supply
+- the equivalence proof of that netlist against the RTL
+- the sign-off command's early checks on each level's placed design or
+  synthesized netlist
+- the partition's floorplan and scan check
+
+``make signoff`` rebuilds every level from a clean checkout to GDS and runs
+the sign-off command and our own scripts. It runs outside CI. The design is
+signed off when one such run passes at every level and every script passes.
+Until then each miss stands in ``signoff/pending`` with its figure.
+
+Status
+======
+
+When this plan was written the bench and the flow had not yet run on the
+complete RTL, so no figure is quoted here. Each result goes into the run
+table in ``runs/`` with the run that produced it, and each miss into the
+pending lists above.
