@@ -1,0 +1,21 @@
+# Team tools and their options (tools/README.rst)
+
+THREADS ?= 8
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_RUN = SYNTH_LIBS="$(LIBS_SS)" SYNTH_LEFS="$(LEFS)" $(SYNTH) tools/synth.tcl
+SYNTH_VERSION = $(SYNTH) --version
+
+# Place and route, with a fixed thread count
+LAYOUT := laypnr
+LAYOUT_RUN = $(LAYOUT) -threads $(THREADS) -exit
+LAYOUT_VERSION = $(LAYOUT) -version
+
+# Equivalence of a layout's netlist with the RTL
+EQUIV := eqcheck
+EQUIV_RUN = SYNTH="$(SYNTH)" EQUIV="$(EQUIV)" LIBS="$(LIBS_SS)" tools/equiv.sh
+EQUIV_VERSION = $(EQUIV) --version
+
+# Simulation
+SIM := poppy
