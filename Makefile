@@ -1,0 +1,146 @@
+# Bolsena-BSC build and layout (tools/README.rst names the tool of each step)
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := ci
+
+PYTHON ?= python3
+BUILD := build
+
+include tools/tools.mk
+
+# ASAP7 views at the slow corner
+# LVT comes first, as it gives the flops and clock buffers, and the SRAM comes
+# last, because its Liberty has other units
+FLOW_HOME ?= /opt/orfs/flow
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(KIT_DIR)/lib/NLDM
+VTS := LVT SLVT
+LIB_GROUPS := AO_@_SS_nldm_211120.lib.gz INVBUF_@_SS_nldm_220122.lib.gz OA_@_SS_nldm_211120.lib.gz \
+    SEQ_@_SS_nldm_220123.lib SIMPLE_@_SS_nldm_211120.lib.gz
+LIBS_SS := $(foreach vt,$(VTS),$(foreach group,$(LIB_GROUPS),$(KIT_LIB)/asap7sc7p5t_$(subst @,$(vt),$(group)))) \
+    $(KIT_LIB)/fakeram_256x64.lib
+LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+
+# Cells barred in every stage
+# DFFHQx4 has no scan twin, and the scan flops come in after the floorplan.
+# The small xp cells are barred as in the kit's own flow, to ease routing.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDF* DHL* DLL*
+
+export KIT_DIR LEFS DONT_USE THREADS
+
+# A stage reruns when the checksum of its inputs changes, not their dates.
+# $(call checksum,FILE,INPUTS) rewrites FILE only if the sums differ.
+checksum = mkdir -p $(dir $1); { sha256sum $2; echo "$(LIBS_SS) $(DONT_USE)"; } > $1.new; \
+    if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+
+.PHONY: FORCE
+
+# ---------------------------------------------------------------------------
+# Chain partition
+
+CHAIN := $(BUILD)/bsc_chain
+CHAIN_TOP := bsc_chain
+CHAIN_SDC := constraints/bsc_chain.sdc
+CHAIN_RTL = $(shell $(PYTHON) flow/rtl_files.py $(CHAIN_TOP) --package bsc_pkg.sv)
+CHAIN_NETLIST := $(CHAIN)/synth/$(CHAIN_TOP).v
+CHAIN_PLAN := $(CHAIN)/plan
+CHAIN_LAYOUT_ENV = LIBS="$(LIBS_SS)" TOP=$(CHAIN_TOP) SDC=$(CHAIN_SDC) OUT=$(CHAIN) \
+    PLAN=$(CHAIN_PLAN).tcl NETLIST=$(CHAIN_NETLIST)
+
+FLOORPLAN_SCRIPTS := flow/floorplan.py flow/netlist_ports.py flow/chain/settings.toml flow/chain/pin_order.txt \
+    flow/chain/floorplan.tcl flow/chain/read_design.tcl flow/chain/scan_swap.tcl flow/chain/pdn.tcl \
+    flow/chain/checks.tcl
+PLACE_SCRIPTS := flow/chain/place.tcl flow/chain/read_design.tcl flow/chain/scan_stitch.tcl flow/chain/checks.tcl
+
+.PHONY: synth-chain floorplan-chain place-chain check-chain check-chain-bad equiv-chain early-chain \
+    pins-chain ci-chain
+
+synth-chain: $(CHAIN_NETLIST)
+floorplan-chain: $(CHAIN)/floorplan.odb
+place-chain: $(CHAIN)/place.odb
+
+$(CHAIN)/synth.sum: FORCE
+	@$(call checksum,$@,$(CHAIN_RTL) $(CHAIN_SDC) tools/synth.tcl tools/tools.mk flow/rtl_files.py)
+
+$(CHAIN_NETLIST): $(CHAIN)/synth.sum
+	mkdir -p $(@D)
+	printf '%s\n' $(CHAIN_RTL) > $(CHAIN)/synth/rtl_files.txt
+	$(SYNTH_VERSION) > $(CHAIN)/synth/version.txt
+	time $(SYNTH_RUN) $(CHAIN_TOP) $(CHAIN_SDC) $(CHAIN)/synth/rtl_files.txt $(CHAIN)/synth 2>&1 \
+	    | tee $(CHAIN)/synth/synth.log
+	$(PYTHON) flow/cell_report.py $@ --top $(CHAIN_TOP) --stage synthesis | tee $(CHAIN)/synth/cells.txt
+
+$(CHAIN)/floorplan.sum: FORCE $(CHAIN_NETLIST)
+	@$(call checksum,$@,$(CHAIN_NETLIST) $(CHAIN_SDC) $(FLOORPLAN_SCRIPTS) tools/tools.mk)
+
+$(CHAIN)/floorplan.odb: $(CHAIN)/floorplan.sum $(CHAIN_NETLIST)
+	$(PYTHON) flow/floorplan.py --settings flow/chain/settings.toml --netlist $(CHAIN_NETLIST) \
+	    --top $(CHAIN_TOP) --pin-order flow/chain/pin_order.txt --lef $(LEFS) \
+	    --tcl $(CHAIN_PLAN).tcl --json $(CHAIN_PLAN).json
+	time $(CHAIN_LAYOUT_ENV) $(LAYOUT_RUN) flow/chain/floorplan.tcl 2>&1 | tee $(CHAIN)/floorplan.log
+
+$(CHAIN)/place.sum: FORCE $(CHAIN)/floorplan.odb
+	@$(call checksum,$@,$(CHAIN)/floorplan.odb $(CHAIN_PLAN).tcl $(CHAIN_SDC) $(PLACE_SCRIPTS) tools/tools.mk)
+
+$(CHAIN)/place.odb: $(CHAIN)/place.sum $(CHAIN)/floorplan.odb
+	time $(CHAIN_LAYOUT_ENV) $(LAYOUT_RUN) flow/chain/place.tcl 2>&1 | tee $(CHAIN)/place.log
+	$(PYTHON) flow/cell_report.py $(CHAIN)/place.def --stage placement | tee $(CHAIN)/place_cells.txt
+
+# Floorplan, pins, SRAMs, layers, scan flops and Vt share of the placed layout
+check-chain: $(CHAIN)/place.odb
+	$(PYTHON) flow/check_floorplan.py --def $(CHAIN)/place.def --plan $(CHAIN_PLAN).json \
+	    --pin-order flow/chain/pin_order.txt --lef $(LEFS)
+
+# The same check must fail on a layout that breaks each rule
+BAD_FLOORPLAN := tests/cases/bad_floorplan
+check-chain-bad:
+	@mkdir -p $(BUILD); status=0; $(PYTHON) flow/check_floorplan.py --def $(BAD_FLOORPLAN)/place.def --plan $(BAD_FLOORPLAN)/plan.json \
+	    --pin-order $(BAD_FLOORPLAN)/pin_order.txt --lef $(LEFS) > $(BUILD)/check_chain_bad.log || status=$$?; \
+	cat $(BUILD)/check_chain_bad.log; \
+	if [ $$status -ne 1 ]; then echo "check-chain-bad: expected exit 1, got $$status"; exit 1; fi; \
+	while IFS= read -r line; do \
+	    grep -qF -- "$$line" $(BUILD)/check_chain_bad.log || { echo "check-chain-bad: missing: $$line"; exit 1; }; \
+	done < $(BAD_FLOORPLAN)/expected.txt; \
+	echo "check-chain-bad: the check failed as expected"
+
+$(CHAIN)/equiv.sum: FORCE $(CHAIN)/place.odb
+	@$(call checksum,$@,$(CHAIN)/place.v $(CHAIN_NETLIST) $(CHAIN_RTL) tools/equiv.sh tools/equiv_job.yaml \
+	    flow/netlist_strip.py)
+
+$(CHAIN)/equiv.pass: $(CHAIN)/equiv.sum $(CHAIN)/place.odb
+	time $(EQUIV_RUN) $(CHAIN_TOP) $(CHAIN)/place.v $(CHAIN)/synth/stages $(CHAIN)/synth/rtl_files.txt \
+	    $(CHAIN)/equiv 2>&1 | tee $(CHAIN)/equiv.log
+	touch $@
+
+equiv-chain: $(CHAIN)/equiv.pass
+
+# Sign-off's early checks of the constraints and taps on the placed layout
+early-chain: $(CHAIN)/place.odb
+	@test -f signoff/bsc_chain.toml || { echo "early-chain: signoff/bsc_chain.toml is missing"; exit 1; }
+	signoff run signoff/bsc_chain.toml --early $(CHAIN)/place.def
+
+# Rewrites the committed pin order from the synthesized ports
+pins-chain: $(CHAIN_NETLIST)
+	$(PYTHON) flow/pin_order.py $(CHAIN_NETLIST) --top $(CHAIN_TOP) -o flow/chain/pin_order.txt
+
+ci-chain: check-chain check-chain-bad equiv-chain
+
+# ---------------------------------------------------------------------------
+# Top level and the whole block
+
+CI_TARGETS := ci-chain
+-include flow/top.mk
+
+.PHONY: ci signoff clean-chain
+ci: $(CI_TARGETS)
+
+signoff:
+	@echo "signoff: the top level has no layout yet; run 'make ci' for the partition flow"
+	@exit 1
+
+clean-chain:
+	rm -rf $(CHAIN)
