@@ -2,7 +2,7 @@
 package bsc_pkg;
 
   // Fit subbands per carrier: 8, 16 or 32
-  localparam int SUBBANDS = 16;
+  localparam int SUBBANDS = 32;
   localparam int SUBBAND_BITS = $clog2(SUBBANDS);
   localparam int PILOTS = 512;
   localparam int PILOTS_PER_SUBBAND = PILOTS / SUBBANDS;
