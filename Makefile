@@ -22,6 +22,8 @@ LIB_GROUPS := AO_@_SS_nldm_211120.lib.gz INVBUF_@_SS_nldm_220122.lib.gz OA_@_SS_
     SEQ_@_SS_nldm_220123.lib SIMPLE_@_SS_nldm_211120.lib.gz
 LIBS_SS := $(foreach vt,$(VTS),$(foreach group,$(LIB_GROUPS),$(KIT_LIB)/asap7sc7p5t_$(subst @,$(vt),$(group)))) \
     $(KIT_LIB)/fakeram_256x64.lib
+LIBS_FF := $(subst _SS_,_FF_,$(LIBS_SS))
+LIBS_TT := $(subst _SS_,_TT_,$(LIBS_SS))
 LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/fakeram_256x64.lef
 
@@ -55,9 +57,10 @@ FLOORPLAN_SCRIPTS := flow/floorplan.py flow/netlist_ports.py flow/chain/settings
     flow/chain/floorplan.tcl flow/chain/read_design.tcl flow/chain/scan_swap.tcl flow/chain/pdn.tcl \
     flow/chain/checks.tcl
 PLACE_SCRIPTS := flow/chain/place.tcl flow/chain/read_design.tcl flow/chain/scan_stitch.tcl flow/chain/checks.tcl
+ABSTRACT_SCRIPTS := flow/chain/abstract.tcl flow/chain/read_design.tcl constraints/bsc_chain_views.sdc $(CHAIN_SDC)
 
-.PHONY: synth-chain floorplan-chain place-chain check-chain check-chain-bad equiv-chain early-chain \
-    pins-chain ci-chain
+.PHONY: synth-chain floorplan-chain place-chain abstract-chain check-chain check-chain-bad equiv-chain \
+    early-chain pins-chain ci-chain
 
 synth-chain: $(CHAIN_NETLIST)
 floorplan-chain: $(CHAIN)/floorplan.odb
@@ -89,6 +92,29 @@ $(CHAIN)/place.sum: FORCE $(CHAIN)/floorplan.odb
 $(CHAIN)/place.odb: $(CHAIN)/place.sum $(CHAIN)/floorplan.odb
 	time $(CHAIN_LAYOUT_ENV) $(LAYOUT_RUN) flow/chain/place.tcl 2>&1 | tee $(CHAIN)/place.log
 	$(PYTHON) flow/cell_report.py $(CHAIN)/place.def --stage placement | tee $(CHAIN)/place_cells.txt
+
+# Views for the top: the LEF and one Liberty view for each corner, each
+# written in a session of its own
+CHAIN_ABSTRACT_VIEWS := $(CHAIN)/abstract/$(CHAIN_TOP).lef $(foreach corner,slow fast typical,\
+    $(CHAIN)/abstract/$(CHAIN_TOP)_$(corner).lib)
+VIEW_LIBS_slow = $(LIBS_SS)
+VIEW_LIBS_fast = $(LIBS_FF)
+VIEW_LIBS_typical = $(LIBS_TT)
+
+abstract-chain: $(CHAIN_ABSTRACT_VIEWS)
+
+$(CHAIN)/abstract.sum: FORCE $(CHAIN)/place.odb
+	@$(call checksum,$@,$(CHAIN)/place.odb $(ABSTRACT_SCRIPTS) tools/tools.mk)
+
+$(CHAIN)/abstract/$(CHAIN_TOP).lef: $(CHAIN)/abstract.sum $(CHAIN)/place.odb
+	mkdir -p $(@D)
+	time $(CHAIN_LAYOUT_ENV) VIEW=lef VIEW_FILE=$@ $(LAYOUT_RUN) flow/chain/abstract.tcl 2>&1 \
+	    | tee $(CHAIN)/abstract/lef.log
+
+$(CHAIN)/abstract/$(CHAIN_TOP)_%.lib: $(CHAIN)/abstract.sum $(CHAIN)/place.odb
+	mkdir -p $(@D)
+	time LIBS="$(VIEW_LIBS_$*)" TOP=$(CHAIN_TOP) SDC=constraints/bsc_chain_views.sdc OUT=$(CHAIN) \
+	    VIEW=$* VIEW_FILE=$@ $(LAYOUT_RUN) flow/chain/abstract.tcl 2>&1 | tee $(CHAIN)/abstract/$*.log
 
 # Floorplan, pins, SRAMs, layers, scan flops and Vt share of the placed layout
 check-chain: $(CHAIN)/place.odb
@@ -127,7 +153,7 @@ early-chain: $(CHAIN)/place.odb
 pins-chain: $(CHAIN_NETLIST)
 	$(PYTHON) flow/pin_order.py $(CHAIN_NETLIST) --top $(CHAIN_TOP) -o flow/chain/pin_order.txt
 
-ci-chain: check-chain check-chain-bad equiv-chain
+ci-chain: check-chain check-chain-bad equiv-chain abstract-chain
 
 # ---------------------------------------------------------------------------
 # Top level and the whole block

@@ -62,20 +62,23 @@ set_input_delay {*}$at_reg -min 0 $reg_in
 set_output_delay {*}$at_reg -max 3700 $reg_out
 set_output_delay {*}$at_reg -min 0 $reg_out
 
-# Scan chains, 40% for the tester: chains 0 to 33 shift on clk, 34 on reg_clk
+# Scan chains: chains 0 to 33 shift on clk, 34 on reg_clk
+# In shift the tester keeps the specification's 4.0 ns. In func the pins only
+# carry a small bound, which leaves the spine wire to the far partitions time.
+set scan_share [expr {[info exists scan_case] && $scan_case ? 0.40 : 0.10}]
 set scan_core_in {}
 set scan_core_out {}
 for {set chain 0} {$chain < 34} {incr chain} {
     lappend scan_core_in "scan_in\[$chain\]"
     lappend scan_core_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$at_clk -max [expr {0.40 * $clk_period}] [get_ports $scan_core_in]
+set_input_delay {*}$at_clk -max [expr {$scan_share * $clk_period}] [get_ports $scan_core_in]
 set_input_delay {*}$at_clk -min 0 [get_ports $scan_core_in]
-set_output_delay {*}$at_clk -max [expr {0.40 * $clk_period}] [get_ports $scan_core_out]
+set_output_delay {*}$at_clk -max [expr {$scan_share * $clk_period}] [get_ports $scan_core_out]
 set_output_delay {*}$at_clk -min 0 [get_ports $scan_core_out]
-set_input_delay {*}$at_reg -max [expr {0.40 * $reg_clk_period}] [get_ports {scan_in[34]}]
+set_input_delay {*}$at_reg -max [expr {$scan_share * $reg_clk_period}] [get_ports {scan_in[34]}]
 set_input_delay {*}$at_reg -min 0 [get_ports {scan_in[34]}]
-set_output_delay {*}$at_reg -max [expr {0.40 * $reg_clk_period}] [get_ports {scan_out[34]}]
+set_output_delay {*}$at_reg -max [expr {$scan_share * $reg_clk_period}] [get_ports {scan_out[34]}]
 set_output_delay {*}$at_reg -min 0 [get_ports {scan_out[34]}]
 
 # scan_en and scan_mode, 40% in the sign-off modes and none in the flow, so
@@ -91,14 +94,19 @@ if {![info exists scan_case]} {
 }
 
 # Reset pins
-# Asserted asynchronously and released through the reset synchronizers, so
-# each gets the crossing bound of 0.9 ns in place of a clocked budget
+# Both are asserted asynchronously and released through the reset
+# synchronizers. Each pin is referred to its own clock, and the bound below
+# takes the place of the clocked check.
+set_input_delay {*}$at_clk 0 [get_ports rst_n]
+set_input_delay {*}$at_reg 0 [get_ports reg_rst_n]
+# Asynchronous inputs keep the crossing bound of 0.9 ns
 set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
-# Their release is synchronized, so they have no hold check
+# The release is synchronized, so the pins have no hold check
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
-# reg_rst_n reaches reg_ack only through the synchronizer's clear, and the
-# host's 3.7 ns output budget leaves a 0.9 ns bound no time at all. The reset
-# bench runs check that gating instead.
+# reg_rst_n reaches reg_ack only through the synchronizer's clear and the
+# output gate, and the host's 3.7 ns output budget leaves the 0.9 ns bound no
+# time at all. The bench runs test=reg_reset and test=reset_both assert that
+# reg_ack is low at once after reg_rst_n falls and stays low while it is held.
 set_false_path -from [get_ports reg_rst_n] -to [get_ports reg_ack]
 
 # Crossings between clk and reg_clk

@@ -23,7 +23,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # Pin drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written without drivers, because the view would count
+# the driver into every arc and the top's own cells drive these pins.
+if {![info exists timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Test mode
@@ -59,15 +63,15 @@ set_output_delay {*}$at_clk -min 0 [get_ports {sol_rdata[*]}]
 set_input_delay {*}$at_clk -max [expr {0.50 * $clk_period}] [get_ports rst_n]
 set_input_delay {*}$at_clk -min 0 [get_ports rst_n]
 
-# scan_in and scan_out, 40%: the tester's share, as at the top's scan pins
-set_input_delay {*}$at_clk -max [expr {0.40 * $clk_period}] [get_ports {scan_in[*]}]
+# scan_in and scan_out, 50% in shift for the tester and the top's wires. In
+# func and the flow 25%, the top's small scan pin bound and up to 700 um of spine.
+set scan_share [expr {[info exists scan_case] && $scan_case ? 0.50 : 0.25}]
+set_input_delay {*}$at_clk -max [expr {$scan_share * $clk_period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$at_clk -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$at_clk -max [expr {0.40 * $clk_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$at_clk -max [expr {$scan_share * $clk_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$at_clk -min 0 [get_ports {scan_out[*]}]
 
-# scan_en and scan_mode, 40% in the sign-off modes and none in the flow, so
-# that their trees are built for the core period
+# scan_en and scan_mode, 50%: the top's tree across the spine takes the other half
 set scan_enables [get_ports {scan_en scan_mode}]
-set enable_delay [expr {[info exists scan_case] ? 0.40 * $clk_period : 0}]
-set_input_delay {*}$at_clk -max $enable_delay $scan_enables
+set_input_delay {*}$at_clk -max [expr {0.50 * $clk_period}] $scan_enables
 set_input_delay {*}$at_clk -min 0 $scan_enables

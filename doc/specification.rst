@@ -718,8 +718,8 @@ to the partition as its input or output delay:
      - inside (partition)
      - reason
    * - ``in_*``
-     - 65%, 587.7 ps
-     - 35%, 316.5 ps
+     - 60%, 542.5 ps
+     - 40%, 361.7 ps
      - The top drives them from its stage 1 register across up to about
        700 um, about 300 ps (est.) at the slow corner with repeaters. The
        partition has only a port buffer and its input register.
@@ -730,20 +730,30 @@ to the partition as its input or output delay:
        before its register. The partition has only the clock-to-output of
        its output register and a port buffer.
    * - ``sol_*`` inputs
-     - 65%, 587.7 ps
-     - 35%, 316.5 ps
+     - 60%, 542.5 ps
+     - 40%, 361.7 ps
      - The bus register sits with the solver at the west end of the spine,
        up to about 700 um away. The partition registers them at the port.
    * - ``sol_rdata``
-     - 65%, 587.7 ps
-     - 35%, 316.5 ps
+     - 70%, 632.9 ps
+     - 30%, 271.3 ps
      - The top runs up to about 700 um and ORs the eight buses before its
-       return register. The partition drives it from a register.
+       return register. The partition drives it from a register and a port
+       buffer.
    * - ``rst_n``
-     - 40%, 361.7 ps
-     - 60%, 542.5 ps
+     - 50%, 452.1 ps
+     - 50%, 452.1 ps
      - The top's reset register for the partition sits next to its pins.
        The partition fans the reset out to every register.
+   * - ``scan_en``, ``scan_mode``
+     - 50%, 452.1 ps
+     - 50%, 452.1 ps
+     - The top's spine tree reaches the partition pin, and the partition's
+       own tree reaches every scan flop and clock gate.
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 25%, 226.1 ps
+     - 75%, 678.2 ps
+     - Only a bound: these pins carry data only while shifting.
    * - ``scan_*`` in ``shift``
      - 50%, 5.0 ns
      - 50%, 5.0 ns

@@ -2,12 +2,14 @@
 """Floorplan and placement targets of the top level (bsc), read from its DEF."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import bumps  # noqa: E402
+import check_floorplan  # noqa: E402
 
 CHAINS = 8
 CHAIN_CELL = "bsc_chain"
@@ -15,6 +17,14 @@ SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 PIN_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = ("M7", "M8", "M9")
 SUPPLY_NETS = ("VDD", "VSS")
+
+# Scan chains of the top's own flops, by clock port, and of the partitions
+TOP_CHAINS = {32: "clk", 33: "clk", 34: "reg_clk"}
+CHAIN_SCAN = 4
+FLOPS = ("DFF*", "SDF*")
+SCAN_FLOP = "SDFH*"
+SYNC_STAGE = "*sync_stage*"
+REPEATERS = ("BUF", "INV", "HB", "CKINV")
 
 # DEF orientation names for the turns of the partition
 ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX",
@@ -366,6 +376,126 @@ def check_grid(report, design, parts_top):
                 f"{len(straps['VDD'])} VDD and {len(straps['VSS'])} VSS M9 straps")
 
 
+# Scan chains
+
+class Netlist:
+    """Drivers and loads of the layout's nets, with the LEF's pin directions."""
+
+    def __init__(self, path, masters):
+        self.layout = check_floorplan.Layout(path)
+        self.masters = masters
+        ports = dict(re.findall(r"^\s*-\s+(\S+)\s+\+\s+NET\s+\S+[^;]*?\+\s+DIRECTION\s+(\w+)",
+                                check_floorplan.Layout.section(Path(path).read_text(), "PINS"),
+                                re.M | re.S))
+        self.driver = {}
+        self.pin_net = {}
+        for net, terms in self.layout.nets.items():
+            for inst, pin in terms:
+                self.pin_net[(inst, pin)] = net
+                if inst == "PIN":
+                    drives = ports.get(pin) == "INPUT"
+                else:
+                    master = self.master(inst)
+                    drives = master is not None and master["pins"].get(pin) == "OUTPUT"
+                if drives:
+                    self.driver[net] = (inst, pin)
+
+    def master(self, inst):
+        comp = self.layout.components.get(inst)
+        return self.masters.get(comp["master"]) if comp else None
+
+    def cell(self, inst):
+        return self.layout.components[inst]["master"]
+
+    def source(self, inst, pin, through_gates=False):
+        """(instance, pin) that drives a pin, through repeaters and, if asked, clock gates."""
+        net = self.pin_net.get((inst, pin))
+        for _ in range(256):
+            found = self.driver.get(net)
+            if found is None or found[0] == "PIN":
+                return found
+            cell = self.cell(found[0])
+            if cell.startswith(REPEATERS):
+                net = self.pin_net.get((found[0], "A"))
+            elif through_gates and cell.startswith("ICG"):
+                net = self.pin_net.get((found[0], "CLK"))
+            else:
+                return found
+        return None
+
+
+def check_scan(report, path, masters):
+    netlist = Netlist(path, masters)
+    layout = netlist.layout
+    flops = {name: comp["master"] for name, comp in layout.components.items()
+             if any(fnmatch.fnmatch(comp["master"], p) for p in FLOPS)}
+    scan = sorted(n for n, m in flops.items() if fnmatch.fnmatch(m, SCAN_FLOP))
+    plain = sorted(n for n, m in flops.items()
+                   if not fnmatch.fnmatch(m, SCAN_FLOP) and not fnmatch.fnmatch(n, SYNC_STAGE))
+    report.check(not plain, f"{len(plain)} flops outside the synchronizers are not scan flops: "
+                 f"{' '.join(plain[:4])}")
+    synchronizers = [n for n in scan if fnmatch.fnmatch(n, SYNC_STAGE)]
+    report.check(not synchronizers, f"{len(synchronizers)} synchronizer stages are scan flops: "
+                 f"{' '.join(synchronizers[:4])}")
+
+    # Scan enables and clocks
+    wrong = [n for n in scan if netlist.source(n, "SE") != ("PIN", "scan_en")]
+    report.check(not wrong, f"{len(wrong)} scan enables are not driven by scan_en: {' '.join(wrong[:4])}")
+    clock = {}
+    for name in scan:
+        found = netlist.source(name, "CLK", through_gates=True)
+        clock[name] = found[1] if found and found[0] == "PIN" else None
+
+    # Each scan input's link, from a port or a flop's QN
+    successor = {}
+    for name in scan:
+        found = netlist.source(name, "SI")
+        if found is None:
+            report.check(False, f"{name}/SI is not stitched")
+            continue
+        head = found[1] if found[0] == "PIN" else found[0]
+        if head in successor:
+            report.check(False, f"{head} feeds two scan inputs, {successor[head]} and {name}")
+        successor[head] = name
+
+    # The top's own chains, each within one clock
+    seen = set()
+    lengths = []
+    for index, domain in TOP_CHAINS.items():
+        node, last, members = successor.get(f"scan_in[{index}]"), None, []
+        while node is not None and node not in seen:
+            seen.add(node)
+            members.append(node)
+            last = node
+            node = successor.get(node)
+        lengths.append(len(members))
+        end = netlist.source("PIN", f"scan_out[{index}]")
+        report.check(members and end == (last, "QN"),
+                     f"chain {index} does not run from scan_in[{index}] to scan_out[{index}]")
+        report.check(not fnmatch.fnmatch(last or "", SYNC_STAGE),
+                     f"chain {index} ends on the synchronizer stage {last}")
+        crossing = [n for n in members if clock[n] != domain]
+        report.check(not crossing, f"chain {index} holds {len(crossing)} flops not clocked by {domain}: "
+                     f"{' '.join(crossing[:3])}")
+    off = [n for n in scan if n not in seen]
+    report.check(not off, f"{len(off)} scan flops are on no chain: {' '.join(off[:4])}")
+
+    # Partition chains: scan_in[4c+k] to u_chain<c>/scan_in[k], its scan_out[k] to scan_out[4c+k]
+    miswired = []
+    for part in range(CHAINS):
+        for k in range(CHAIN_SCAN):
+            port = CHAIN_SCAN * part + k
+            inst = f"u_chain{part}"
+            if netlist.source(inst, f"scan_in[{k}]") != ("PIN", f"scan_in[{port}]"):
+                miswired.append(f"scan_in[{port}]")
+            if netlist.source("PIN", f"scan_out[{port}]") != (inst, f"scan_out[{k}]"):
+                miswired.append(f"scan_out[{port}]")
+    report.check(not miswired, f"{len(miswired)} partition scan ports are not wired to their "
+                 f"partition's chain: {' '.join(miswired[:4])}")
+    report.note(f"{len(scan)} scan flops, chains {' '.join(str(i) for i in TOP_CHAINS)} of "
+                f"{' '.join(str(n) for n in lengths)} flops")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -376,6 +506,8 @@ def main():
     parser.add_argument("--channel", type=float, default=10.0, help="widest channel in um")
     parser.add_argument("--stage", choices=("floorplan", "place"), default="place",
                         help="at the floorplan, standard cells may still be unplaced")
+    parser.add_argument("--scan", nargs="+", metavar="LEF",
+                        help="check the scan chains, with the cells' LEF files")
     args = parser.parse_args()
 
     for path in (args.def_file, args.order, args.chain_lef):
@@ -393,6 +525,9 @@ def main():
     check_spine(report, design, spine_bottom, args.stage == "place")
     check_layers(report, design)
     check_grid(report, design, spine_bottom)
+    if args.scan:
+        masters = check_floorplan.read_lef(args.scan + [args.chain_lef])
+        check_scan(report, args.def_file, masters)
 
     print(f"check_top: {report.count - len(report.faults)} passed, {len(report.faults)} failed")
     sys.exit(1 if report.faults else 0)

@@ -31,8 +31,8 @@ sdc = ["constraints/bsc_shift.sdc"]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_pct = [0, 40]
-output_pct = [0, 40]
+input_pct = [0, 10]
+output_pct = [0, 10]
 
 [[timing.port]]
 name = ["fft_*"]

@@ -37,8 +37,8 @@ input_pct = [0, 50]
 
 [[timing.port]]
 name = ["scan_*"]
-input_pct = [0, 40]
-output_pct = [0, 40]
+input_pct = [0, 25]
+output_pct = [0, 25]
 
 [[timing.port]]
 name = ["*"]

@@ -18,9 +18,13 @@ set_opt_config -keep_sizing_vt 1
 global_placement -timing_driven -density $plan_density
 source flow/chain/scan_stitch.tcl
 
-# Repair and legal placement
+# Port buffers, repair and legal placement
+# Each port gets a buffer next to its pin, so the top sees a small pin load
+# and a strong driver in the partition's timing views.
 estimate_parasitics -placement
+buffer_ports
 repair_design
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -2,8 +2,11 @@
 
 set block [ord::get_db_block]
 
-# Flops in a serpentine through bands of 20 rows, north to south
-set band [$block micronsToDbu 5.4]
+# As many chains of equal length as there are scan_in pins
+set chain_count 0
+while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
+    incr chain_count
+}
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -11,24 +14,28 @@ foreach inst [$block getInsts] {
         continue
     }
     set box [$inst getBBox]
-    set band_number [expr {([$box yMax] - 1) / $band}]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend flops [list [expr {-$band_number}] [expr {$band_number % 2 ? -$x : $x}] [$inst getName] $inst]
+    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        [$inst getName] $inst]
 }
-set flops [lsort -index 2 $flops]
-set flops [lsort -integer -index 1 $flops]
-set flops [lsort -integer -index 0 $flops]
-
-# As many chains of equal length as there are scan_in pins
-set chain_count 0
-while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
-    incr chain_count
-}
-if {$chain_count == 0 || [llength $flops] < $chain_count} {
+if {$chain_count == 0 || [llength $flops] < 2 * $chain_count} {
     error "scan stitch: $chain_count scan_in pins for [llength $flops] scan flops"
 }
 
+# Each chain takes a column of flops and loops through it: south through the
+# column's west half and back north through its east half. Both ends then lie
+# at the north edge, next to the pins, so the top sees short pin paths.
+set flops [lsort -integer -index 0 [lsort -index 2 $flops]]
 set per_chain [expr {([llength $flops] + $chain_count - 1) / $chain_count}]
+set ordered {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set column [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set half [expr {[llength $column] / 2}]
+    set south [lsort -integer -decreasing -index 1 [lrange $column 0 [expr {$half - 1}]]]
+    set north [lsort -integer -index 1 [lrange $column $half end]]
+    lappend ordered {*}$south {*}$north
+}
+set flops $ordered
+
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
     set link [[$block findBTerm "scan_in\[$chain\]"] getNet]

@@ -128,6 +128,9 @@ exec $::env(PYTHON) flow/pins_top.py --order flow/top/pin_order.txt --tcl $pin_s
     --spine [to_um [expr {$die_height - $spine_bottom}]]
 source $pin_script
 
+# Scan flops, all but the synchronizer stages
+source flow/chain/scan_swap.tcl
+
 # Taps and grid
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -halo_width_x 0 -halo_width_y 0

@@ -14,6 +14,7 @@ set_dont_use $::env(DONT_USE)
 # Global placement
 global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY) \
     -pad_left 1 -pad_right 1
+source flow/top/scan_stitch.tcl
 write_db $::env(OUT)/global_place.odb
 
 # Buffering and repair
@@ -55,13 +56,22 @@ foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint
 
 # Crossings into and out of the partitions
 set crossings [open $reports/place_crossings.txt w]
-puts $crossings [format "%-9s %10s %10s %10s %10s" partition into "out of" "scan in" "scan out"]
+puts $crossings [format "%-9s %10s %10s %10s %10s %10s" partition into "out of" "scan in" "scan out" \
+    enables]
 for {set c 0} {$c < 8} {incr c} {
     set row [list u_chain$c]
-    foreach {direction scan} {input 0 output 0 input 1 output 1} {
+    foreach {direction kind} {input data output data input scan output scan input enable} {
         set pins {}
         foreach pin [get_pins -of_objects [get_cells u_chain$c] -filter "direction == $direction"] {
-            if {[string match *scan_* [get_full_name $pin]] == $scan} {
+            set name [get_full_name $pin]
+            if {[string match *scan_en $name] || [string match *scan_mode $name]} {
+                set pin_kind enable
+            } elseif {[string match *scan_* $name]} {
+                set pin_kind scan
+            } else {
+                set pin_kind data
+            }
+            if {$pin_kind eq $kind} {
                 lappend pins $pin
             }
         }
@@ -72,7 +82,7 @@ for {set c 0} {$c < 8} {incr c} {
         }
         lappend row [format %.1f [sta::time_sta_ui [$path slack]]]
     }
-    puts $crossings [format "%-9s %10s %10s %10s %10s" {*}$row]
+    puts $crossings [format "%-9s %10s %10s %10s %10s %10s" {*}$row]
 }
 close $crossings
 set into [get_pins -of_objects [get_cells u_chain*] -filter "direction == input"]
