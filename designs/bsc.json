@@ -19,6 +19,7 @@
     "rtl/bsc_multiplier.sv",
     "rtl/bsc_out_fifo.sv",
     "rtl/bsc_pilot.sv",
+    "rtl/bsc_port_gate.sv",
     "rtl/bsc_qpsk.sv",
     "rtl/bsc_regfile.sv",
     "rtl/bsc_reset_sync.sv",

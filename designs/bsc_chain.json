@@ -40,6 +40,7 @@
       "rtl/bsc_input.sv",
       "rtl/bsc_multiplier.sv",
       "rtl/bsc_out_fifo.sv",
+      "rtl/bsc_port_gate.sv",
       "rtl/bsc_regfile.sv",
       "rtl/bsc_reset_sync.sv",
       "rtl/bsc_residual.sv",

@@ -71,8 +71,8 @@ module bsc
   // minimum rst_n length of eight cycles still gives every partition eight
   // reset edges, and nothing enters a partition before the resend is over.
   // The eight registers are equal by design and are placed at their
-  // partitions, so they must not be merged.
-  logic [CHAINS-1:0] chain_rst_n_q;
+  // partitions, so they are kept apart in synthesis.
+  (* keep *) logic [CHAINS-1:0] chain_rst_n_q;
 
   always_ff @(posedge clk) begin
     chain_rst_n_q <= {CHAINS{core_rst_n}};
@@ -321,7 +321,6 @@ module bsc
     .in_data      (layer_result),
     .in_symbol    (stage12_symbol),
     .in_carrier   (stage12_carrier),
-    .ready_gate   (core_rst_n),
     .layer_ready  (layer_ready),
     .head_valid   (head_valid),
     .head_data    (layer_data),
@@ -330,8 +329,18 @@ module bsc
   );
 
   // Handshake outputs are gated by the asynchronously asserted reset
-  assign fft_ready = fft_ready_q & core_rst_n;
-  assign layer_valid = head_valid & core_rst_n;
+  // Each gate is a cell of its own, so that the layout can place it at its pin.
+  bsc_port_gate u_fft_ready_gate (
+    .value  (fft_ready_q),
+    .enable (core_rst_n),
+    .gated  (fft_ready)
+  );
+
+  bsc_port_gate u_layer_valid_gate (
+    .value  (head_valid),
+    .enable (core_rst_n),
+    .gated  (layer_valid)
+  );
 
   //--------------------------------------------------------------------------
   // Solver and its bus
@@ -564,6 +573,10 @@ module bsc
     .status_last_rejected  (status_last_rejected)
   );
 
-  assign reg_ack = reg_ack_q & reg_domain_rst_n;
+  bsc_port_gate u_reg_ack_gate (
+    .value  (reg_ack_q),
+    .enable (reg_domain_rst_n),
+    .gated  (reg_ack)
+  );
 
 endmodule

@@ -48,12 +48,6 @@ module bsc_core_ctrl
   output logic                     commit_pending
 );
 
-  // Command kinds, as the register file sends them
-  localparam logic [1:0] OP_SETTING = 2'd0;
-  localparam logic [1:0] OP_ACTIVE = 2'd1;
-  localparam logic [1:0] OP_RESEND_DONE = 2'd2;
-  localparam logic [1:0] OP_READ_RAMP = 2'd3;
-
   // Register addresses
   localparam logic [11:0] ADDR_CONTROL = 12'h002;
   localparam logic [11:0] ADDR_THRESHOLD = 12'h003;

@@ -1,9 +1,10 @@
 // Input register under the FFT pins, symbol tracking and the tag delay line.
 // Every accepted transfer is registered once here (stage 1) and fans out to
-// the eight partitions. Symbol boundaries and the pilot capture decision are
-// made at the pins with the partition's rules, so symbol_start and start_pass
-// are registers beside stage 1. The valid bit and the tags wait in a delay
-// line until the combiner's result for them leaves stage 12.
+// the eight partitions. The pins go straight into registers, and the symbol
+// boundary and the pilot decision are made from stage 1 with the partition's
+// rules, so symbol_start and start_pass are 1 in the cycle in which the first
+// transfer of a symbol stands in stage 1. The valid bit and the tags wait in
+// a delay line until the combiner's result for them leaves stage 12.
 module bsc_input
   import bsc_pkg::*;
 (
@@ -60,43 +61,43 @@ module bsc_input
     stage1_carrier <= fft_carrier;
   end
 
-  // Symbol boundary at the pins
+  // Symbol boundary at stage 1
   // After a reset the tag is unknown, so the first transfer starts no symbol.
-  assign boundary = accept & tag_seen_q & (fft_symbol != tag_q);
+  assign boundary = stage1_valid & tag_seen_q & (stage1_symbol != tag_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_seen_q <= 1'b0;
       tag_q <= '0;
-    end else if (accept) begin
+    end else if (stage1_valid) begin
       tag_seen_q <= 1'b1;
-      tag_q <= fft_symbol;
+      tag_q <= stage1_symbol;
     end
   end
 
   // Pilot capture of the current symbol
-  // The partition decides capture one edge after its input register with the
-  // mask it holds then. Its mask arrives two edges after ours, so deciding at
-  // our pins with our mask gives the same answer for every write timing. The
-  // partial symbol after a reset captures nothing.
+  // The partition decides capture one edge after its input register, with a
+  // mask that reaches it two edges after ours. We decide at stage 1, one edge
+  // before its input register, so we look the tag up in a copy of the mask
+  // that is one edge late and get the same answer for every write timing.
+  // The partial symbol after a reset captures nothing.
+  logic [15:0] pilot_mask_q;
+
+  always_ff @(posedge clk) begin
+    pilot_mask_q <= pilot_mask;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pilot_symbol_q <= 1'b0;
     end else if (boundary) begin
-      pilot_symbol_q <= pilot_mask[fft_symbol];
+      pilot_symbol_q <= pilot_mask_q[stage1_symbol];
     end
   end
 
   // Solver start for the symbol that the boundary closes
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      symbol_start <= 1'b0;
-      start_pass <= 1'b0;
-    end else begin
-      symbol_start <= boundary;
-      start_pass <= boundary & pilot_symbol_q & solver_enable;
-    end
-  end
+  assign symbol_start = boundary;
+  assign start_pass = boundary & pilot_symbol_q & solver_enable;
 
   // Valid and tag delay line to stage 12
   logic [DELAY-1:0] valid_line_q;

@@ -1,9 +1,11 @@
 // Output FIFO towards the equalizer and the FFT ready that guards it.
 // The output register is the head of the FIFO and takes the combiner result
-// directly while the FIFO is empty (stage 13). A credit count covers every
-// accepted subcarrier from the accepting edge until the equalizer takes it,
-// so the storage never overflows whatever layer_ready does. fft_ready is the
-// registered comparison of that count with the depth.
+// directly while the FIFO is empty (stage 13). Every result is written into
+// the body as well, and the head loads behind its own clock gate, so the late
+// layer_ready reaches that gate and a handful of registers only. A credit
+// count covers every accepted subcarrier from the accepting edge until the
+// equalizer takes it, so the storage never overflows whatever layer_ready
+// does. fft_ready is the registered comparison of that count with the depth.
 module bsc_out_fifo
   import bsc_pkg::*;
 #(
@@ -26,7 +28,6 @@ module bsc_out_fifo
   input  logic                    in_carrier,
 
   // Equalizer side, stage 13
-  input  logic                    ready_gate,
   input  logic                    layer_ready,
   output logic                    head_valid,
   output logic [4*LAYER_BITS-1:0] head_data,
@@ -46,24 +47,25 @@ module bsc_out_fifo
   logic [POINTER_BITS-1:0] write_pointer_q;
   logic [POINTER_BITS-1:0] read_pointer_q;
   logic [COUNT_BITS-1:0]   body_count_q;
+  logic [COUNT_BITS-1:0]   body_count_kept;
   logic                    body_empty;
-  logic                    head_free;
   logic                    head_load;
+  logic                    head_clk;
   logic [WIDTH-1:0]        head_source;
-  logic                    body_push;
-  logic                    body_pop;
   logic [COUNT_BITS-1:0]   credits_q;
 
-  assign accept = fft_valid & fft_ready_q & ready_gate;
-  assign pop = head_valid & ready_gate & layer_ready;
+  // Both leave out the reset gate of the ports, because the core reset
+  // clears every register they feed.
+  assign accept = fft_valid & fft_ready_q;
+  assign pop = head_valid & layer_ready;
   assign incoming = {in_carrier, in_symbol, in_data};
 
   // Head and body control
+  // The body count holds the results that have not reached the head. A result
+  // that goes straight to the head is written into the body too, and both
+  // pointers step past it.
   assign body_empty = (body_count_q == '0);
-  assign head_free = ~head_valid | pop;
-  assign head_load = head_free & (~body_empty | in_valid);
-  assign body_pop = head_free & ~body_empty;
-  assign body_push = in_valid & ~(head_free & body_empty);
+  assign head_load = (~head_valid | layer_ready) & (~body_empty | in_valid);
 
   // Oldest body entry
   always_comb begin
@@ -75,39 +77,51 @@ module bsc_out_fifo
     end
   end
 
-  // Head register
-  // The source depends on the body alone, so the late layer_ready only
-  // reaches the load enable.
   assign head_source = body_empty ? incoming : body_head;
+
+  // Head register and read pointer, which change only at a head load
+  bsc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      head_data <= '0;
+      head_symbol <= '0;
+      head_carrier <= 1'b0;
+      read_pointer_q <= '0;
+    end else begin
+      {head_carrier, head_symbol, head_data} <= head_source;
+      read_pointer_q <= (read_pointer_q == POINTER_BITS'(BODY - 1)) ? '0 : read_pointer_q + 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      head_data <= '0;
-      head_symbol <= '0;
-      head_carrier <= 1'b0;
     end else if (head_load) begin
       head_valid <= 1'b1;
-      {head_carrier, head_symbol, head_data} <= head_source;
     end else if (pop) begin
       head_valid <= 1'b0;
     end
   end
 
-  // Body pointers
+  // Body write pointer and count
+  assign body_count_kept = body_count_q + COUNT_BITS'(in_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer_q <= '0;
-      read_pointer_q <= '0;
       body_count_q <= '0;
     end else begin
-      if (body_push) begin
+      if (in_valid) begin
         write_pointer_q <= (write_pointer_q == POINTER_BITS'(BODY - 1)) ? '0 : write_pointer_q + 1'b1;
       end
-      if (body_pop) begin
-        read_pointer_q <= (read_pointer_q == POINTER_BITS'(BODY - 1)) ? '0 : read_pointer_q + 1'b1;
-      end
-      body_count_q <= body_count_q + COUNT_BITS'(body_push) - COUNT_BITS'(body_pop);
+      body_count_q <= head_load ? body_count_kept - 1'b1 : body_count_kept;
     end
   end
 
@@ -117,7 +131,7 @@ module bsc_out_fifo
     logic             entry_write;
     logic [WIDTH-1:0] stored;
 
-    assign entry_write = body_push & (write_pointer_q == POINTER_BITS'(entry));
+    assign entry_write = in_valid & (write_pointer_q == POINTER_BITS'(entry));
 
     bsc_clock_gate u_gate (
       .clk         (clk),
@@ -136,9 +150,9 @@ module bsc_out_fifo
 
   // Credits and FFT ready
   // The count rises at every accepting edge and falls at every pop, so it
-  // covers the subcarriers in the pipeline as well as those stored. Ready is
-  // decoded from the current count for each accept and pop combination to
-  // keep the late fft_valid and layer_ready inputs short.
+  // covers the subcarriers in the pipeline as well as those stored. The next
+  // count and ready are decoded from the current count for each accept and
+  // pop combination, so the late fft_valid and layer_ready only select.
   logic ready_if_hold;
   logic ready_if_accept;
   logic ready_if_pop;
@@ -152,11 +166,18 @@ module bsc_out_fifo
       credits_q <= '0;
       fft_ready_q <= 1'b0;
     end else begin
-      credits_q <= credits_q + COUNT_BITS'(accept) - COUNT_BITS'(pop);
       case ({accept, pop})
-        2'b10:   fft_ready_q <= ~hold_ready & ready_if_accept;
-        2'b01:   fft_ready_q <= ~hold_ready & ready_if_pop;
-        default: fft_ready_q <= ~hold_ready & ready_if_hold;
+        2'b10: begin
+          credits_q <= credits_q + 1'b1;
+          fft_ready_q <= ~hold_ready & ready_if_accept;
+        end
+        2'b01: begin
+          credits_q <= credits_q - 1'b1;
+          fft_ready_q <= ~hold_ready & ready_if_pop;
+        end
+        default: begin
+          fft_ready_q <= ~hold_ready & ready_if_hold;
+        end
       endcase
     end
   end

@@ -30,4 +30,10 @@ package bsc_pkg;
   // Copy of the new active set into the new shadow bank ends this many cycles after a flip
   localparam int COPY_CYCLES = 16;
 
+  // Commands from the register file to the core control
+  localparam logic [1:0] OP_SETTING = 2'd0;
+  localparam logic [1:0] OP_ACTIVE = 2'd1;
+  localparam logic [1:0] OP_RESEND_DONE = 2'd2;
+  localparam logic [1:0] OP_READ_RAMP = 2'd3;
+
 endpackage

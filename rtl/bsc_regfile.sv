@@ -46,12 +46,6 @@ module bsc_regfile
   input  logic [CHAINS-1:0]            status_last_rejected
 );
 
-  // Command kinds, as the core control decodes them
-  localparam logic [1:0] OP_SETTING = 2'd0;
-  localparam logic [1:0] OP_ACTIVE = 2'd1;
-  localparam logic [1:0] OP_RESEND_DONE = 2'd2;
-  localparam logic [1:0] OP_READ_RAMP = 2'd3;
-
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h001;
