@@ -19,3 +19,8 @@ EQUIV_VERSION = $(EQUIV) --version
 
 # Simulation
 SIM := poppy
+SIM_VERSION = $(SIM) --version
+
+# Gate-level simulation in four states, with the cells' timing off. The
+# scripts put the testbench's top module for @TOP@ and a file list for @FILES@.
+SIM_RUN = $(SIM) sim -nospecify --threads $(SIM_THREADS) --top @TOP@ -f @FILES@
