@@ -50,21 +50,28 @@ CHAIN_SDC := constraints/bsc_chain.sdc
 CHAIN_RTL = $(shell $(PYTHON) flow/rtl_files.py $(CHAIN_TOP) --package bsc_pkg.sv)
 CHAIN_NETLIST := $(CHAIN)/synth/$(CHAIN_TOP).v
 CHAIN_PLAN := $(CHAIN)/plan
-CHAIN_LAYOUT_ENV = LIBS="$(LIBS_SS)" TOP=$(CHAIN_TOP) SDC=$(CHAIN_SDC) OUT=$(CHAIN) \
+CHAIN_LAYOUT_ENV = LIBS="$(LIBS_SS)" LIBS_FAST="$(LIBS_FF)" TOP=$(CHAIN_TOP) SDC=$(CHAIN_SDC) OUT=$(CHAIN) \
     PLAN=$(CHAIN_PLAN).tcl NETLIST=$(CHAIN_NETLIST)
 
 FLOORPLAN_SCRIPTS := flow/floorplan.py flow/netlist_ports.py flow/chain/settings.toml flow/chain/pin_order.txt \
     flow/chain/floorplan.tcl flow/chain/read_design.tcl flow/chain/scan_swap.tcl flow/chain/pdn.tcl \
     flow/chain/checks.tcl
 PLACE_SCRIPTS := flow/chain/place.tcl flow/chain/read_design.tcl flow/chain/scan_stitch.tcl flow/chain/checks.tcl
+CTS_SCRIPTS := flow/chain/cts.tcl flow/chain/corners.tcl flow/chain/checks.tcl
+GLOBAL_ROUTE_SCRIPTS := flow/chain/global_route.tcl flow/chain/corners.tcl
+ROUTE_SCRIPTS := flow/chain/route.tcl flow/chain/corners.tcl
+FINISH_SCRIPTS := flow/chain/finish.tcl flow/chain/corners.tcl flow/chain/checks.tcl flow/chain/gds.py
 ABSTRACT_SCRIPTS := flow/chain/abstract.tcl flow/chain/read_design.tcl constraints/bsc_chain_views.sdc $(CHAIN_SDC)
 
-.PHONY: synth-chain floorplan-chain place-chain abstract-chain check-chain check-chain-bad equiv-chain \
-    early-chain pins-chain ci-chain
+.PHONY: synth-chain floorplan-chain place-chain cts-chain route-chain finish-chain abstract-chain check-chain \
+    check-chain-bad equiv-chain early-chain signoff-chain pins-chain ci-chain
 
 synth-chain: $(CHAIN_NETLIST)
 floorplan-chain: $(CHAIN)/floorplan.odb
 place-chain: $(CHAIN)/place.odb
+cts-chain: $(CHAIN)/cts.odb
+route-chain: $(CHAIN)/route.odb
+finish-chain: $(CHAIN)/final.gds
 
 $(CHAIN)/synth.sum: FORCE
 	@$(call checksum,$@,$(CHAIN_RTL) $(CHAIN_SDC) tools/synth.tcl tools/tools.mk flow/rtl_files.py)
@@ -93,6 +100,41 @@ $(CHAIN)/place.odb: $(CHAIN)/place.sum $(CHAIN)/floorplan.odb
 	time $(CHAIN_LAYOUT_ENV) $(LAYOUT_RUN) flow/chain/place.tcl 2>&1 | tee $(CHAIN)/place.log
 	$(PYTHON) flow/cell_report.py $(CHAIN)/place.def --stage placement | tee $(CHAIN)/place_cells.txt
 
+# Clock tree and the repair behind it, at the slow and fast corners
+$(CHAIN)/cts.sum: FORCE $(CHAIN)/place.odb
+	@$(call checksum,$@,$(CHAIN)/place.odb $(CHAIN_PLAN).tcl $(CHAIN_SDC) $(CTS_SCRIPTS) tools/tools.mk)
+
+$(CHAIN)/cts.odb: $(CHAIN)/cts.sum $(CHAIN)/place.odb
+	time $(CHAIN_LAYOUT_ENV) $(LAYOUT_RUN) flow/chain/cts.tcl 2>&1 | tee $(CHAIN)/cts.log
+
+# Global routing with its repair, then detailed routing
+$(CHAIN)/global_route.sum: FORCE $(CHAIN)/cts.odb
+	@$(call checksum,$@,$(CHAIN)/cts.odb $(CHAIN_PLAN).tcl $(CHAIN_SDC) $(GLOBAL_ROUTE_SCRIPTS) tools/tools.mk)
+
+$(CHAIN)/global_route.odb: $(CHAIN)/global_route.sum $(CHAIN)/cts.odb
+	time $(CHAIN_LAYOUT_ENV) $(LAYOUT_RUN) flow/chain/global_route.tcl 2>&1 | tee $(CHAIN)/global_route.log
+
+$(CHAIN)/route.sum: FORCE $(CHAIN)/global_route.odb
+	@$(call checksum,$@,$(CHAIN)/global_route.odb $(CHAIN_PLAN).tcl $(CHAIN_SDC) $(ROUTE_SCRIPTS) tools/tools.mk)
+
+$(CHAIN)/route.odb: $(CHAIN)/route.sum $(CHAIN)/global_route.odb
+	time $(CHAIN_LAYOUT_ENV) $(LAYOUT_RUN) flow/chain/route.tcl 2>&1 | tee $(CHAIN)/route.log
+
+# Fill, the final database and its netlist, then the GDS with the kit's cell
+# layouts merged in
+CHAIN_GDS_CELLS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(CHAIN)/finish.sum: FORCE $(CHAIN)/route.odb
+	@$(call checksum,$@,$(CHAIN)/route.odb $(CHAIN_SDC) $(FINISH_SCRIPTS) tools/tools.mk)
+
+$(CHAIN)/final.odb: $(CHAIN)/finish.sum $(CHAIN)/route.odb
+	time $(CHAIN_LAYOUT_ENV) $(LAYOUT_RUN) flow/chain/finish.tcl 2>&1 | tee $(CHAIN)/finish.log
+	$(PYTHON) flow/cell_report.py $(CHAIN)/final.def --stage final | tee $(CHAIN)/final_cells.txt
+
+$(CHAIN)/final.gds: $(CHAIN)/final.odb
+	time $(PYTHON) flow/chain/gds.py --def $(CHAIN)/final.def --lef $(LEFS) --gds $(CHAIN_GDS_CELLS) \
+	    --tech $(KIT_DIR)/KLayout/asap7.lyt --blank fakeram_256x64 -o $@ 2>&1 | tee $(CHAIN)/gds.log
+
 # Views for the top: the LEF and one Liberty view for each corner, each
 # written in a session of its own
 CHAIN_ABSTRACT_VIEWS := $(CHAIN)/abstract/$(CHAIN_TOP).lef $(foreach corner,slow fast typical,\
@@ -103,15 +145,15 @@ VIEW_LIBS_typical = $(LIBS_TT)
 
 abstract-chain: $(CHAIN_ABSTRACT_VIEWS)
 
-$(CHAIN)/abstract.sum: FORCE $(CHAIN)/place.odb
-	@$(call checksum,$@,$(CHAIN)/place.odb $(ABSTRACT_SCRIPTS) tools/tools.mk)
+$(CHAIN)/abstract.sum: FORCE $(CHAIN)/final.odb
+	@$(call checksum,$@,$(CHAIN)/final.odb $(ABSTRACT_SCRIPTS) tools/tools.mk)
 
-$(CHAIN)/abstract/$(CHAIN_TOP).lef: $(CHAIN)/abstract.sum $(CHAIN)/place.odb
+$(CHAIN)/abstract/$(CHAIN_TOP).lef: $(CHAIN)/abstract.sum $(CHAIN)/final.odb
 	mkdir -p $(@D)
 	time $(CHAIN_LAYOUT_ENV) VIEW=lef VIEW_FILE=$@ $(LAYOUT_RUN) flow/chain/abstract.tcl 2>&1 \
 	    | tee $(CHAIN)/abstract/lef.log
 
-$(CHAIN)/abstract/$(CHAIN_TOP)_%.lib: $(CHAIN)/abstract.sum $(CHAIN)/place.odb
+$(CHAIN)/abstract/$(CHAIN_TOP)_%.lib: $(CHAIN)/abstract.sum $(CHAIN)/final.odb
 	mkdir -p $(@D)
 	time LIBS="$(VIEW_LIBS_$*)" TOP=$(CHAIN_TOP) SDC=constraints/bsc_chain_views.sdc OUT=$(CHAIN) \
 	    VIEW=$* VIEW_FILE=$@ $(LAYOUT_RUN) flow/chain/abstract.tcl 2>&1 | tee $(CHAIN)/abstract/$*.log
@@ -133,12 +175,12 @@ check-chain-bad:
 	done < $(BAD_FLOORPLAN)/expected.txt; \
 	echo "check-chain-bad: the check failed as expected"
 
-$(CHAIN)/equiv.sum: FORCE $(CHAIN)/place.odb
-	@$(call checksum,$@,$(CHAIN)/place.v $(CHAIN_NETLIST) $(CHAIN_RTL) tools/equiv.sh tools/equiv_job.yaml \
+$(CHAIN)/equiv.sum: FORCE $(CHAIN)/final.odb
+	@$(call checksum,$@,$(CHAIN)/final.v $(CHAIN_NETLIST) $(CHAIN_RTL) tools/equiv.sh tools/equiv_job.yaml \
 	    flow/netlist_strip.py)
 
-$(CHAIN)/equiv.pass: $(CHAIN)/equiv.sum $(CHAIN)/place.odb
-	time $(EQUIV_RUN) $(CHAIN_TOP) $(CHAIN)/place.v $(CHAIN)/synth/stages $(CHAIN)/synth/rtl_files.txt \
+$(CHAIN)/equiv.pass: $(CHAIN)/equiv.sum $(CHAIN)/final.odb
+	time $(EQUIV_RUN) $(CHAIN_TOP) $(CHAIN)/final.v $(CHAIN)/synth/stages $(CHAIN)/synth/rtl_files.txt \
 	    $(CHAIN)/equiv 2>&1 | tee $(CHAIN)/equiv.log
 	touch $@
 
@@ -149,17 +191,29 @@ early-chain: $(CHAIN)/place.odb
 	@test -f signoff/bsc_chain.toml || { echo "early-chain: signoff/bsc_chain.toml is missing"; exit 1; }
 	signoff run signoff/bsc_chain.toml --early $(CHAIN)/place.def
 
+# The whole sign-off of the final layout. It takes several minutes and much of
+# the machine's memory, so only one should run at a time, with SIGNOFF_JOBS=4
+# where memory is short.
+SIGNOFF_JOBS ?= 8
+
+signoff-chain: $(CHAIN)/final.gds
+	@test -f signoff/bsc_chain.toml || { echo "signoff-chain: signoff/bsc_chain.toml is missing"; exit 1; }
+	mkdir -p $(BUILD)/signoff
+	time signoff run signoff/bsc_chain.toml --out $(BUILD)/signoff/bsc_chain -j $(SIGNOFF_JOBS) 2>&1 \
+	    | tee $(BUILD)/signoff/bsc_chain.log
+
 # Rewrites the committed pin order from the synthesized ports
 pins-chain: $(CHAIN_NETLIST)
 	$(PYTHON) flow/pin_order.py $(CHAIN_NETLIST) --top $(CHAIN_TOP) -o flow/chain/pin_order.txt
 
-ci-chain: check-chain check-chain-bad equiv-chain abstract-chain
+ci-chain: check-chain check-chain-bad equiv-chain abstract-chain finish-chain
 
 # ---------------------------------------------------------------------------
 # Top level and the whole block
 
 CI_TARGETS := ci-chain
 -include flow/top.mk
+-include flow/verify.mk
 
 .PHONY: ci signoff clean-chain
 ci: $(CI_TARGETS)

@@ -7,17 +7,20 @@
 source flow/chain/read_design.tcl
 set_thread_count $::env(THREADS)
 
-read_db $::env(OUT)/place.odb
+read_db $::env(OUT)/final.odb
 set view $::env(VIEW)
 
 if {$view eq "lef"} {
-    # Every layer that the partition uses is blocked over its outline but for
-    # the pins, until the routed partition gives a finer abstract
+    # The partition's wires fill M1 to M6, so each of these layers is blocked
+    # over the whole outline but for the pins
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_FILE)
 } else {
+    # Propagated clocks on the extracted wires, so that the view carries the
+    # partition's own clock tree
+    set ::clock_tree_built 1
     read_constraints $::env(SDC)
-    source $::env(KIT_DIR)/setRC.tcl
-    estimate_parasitics -placement
+    set_propagated_clock [all_clocks]
+    read_spef $::env(OUT)/final.spef
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
     write_timing_model -library_name bsc_chain_$view -cell_name bsc_chain $::env(VIEW_FILE)

@@ -1,0 +1,65 @@
+# Gate-level simulation of both levels, scan shift and four-state reset
+
+VERIFY := $(BUILD)/verify
+SIM_THREADS := 4
+SIM_TIMEOUT := 1800
+SRAM_MODEL := $(KIT_DIR)/verilog/fakeram_256x64.v
+SIM_COMMON = --kit $(KIT_DIR) --sram-model $(SRAM_MODEL) --timeout $(SIM_TIMEOUT)
+
+.PHONY: scan-sim scan-sim-chain scan-sim-top scan-sim-bad reset-sim reset-sim-chain reset-sim-top reset-sim-bad
+
+# Scan shift
+# The placed netlists carry the stitched chains. Point these at the routed
+# netlists once the top is routed.
+SCAN_CHAIN_NETLIST ?= $(CHAIN)/place.v
+SCAN_TOP_NETLIST ?= $(TOP)/place.v
+SCAN_SIM = SIM_RUN="$(SIM_RUN)" $(PYTHON) flow/scan_sim.py $(SIM_COMMON) --harness tests/scan/scan_tb.sv
+SCAN_SIM_CHAIN = $(SCAN_SIM) --top $(CHAIN_TOP) --netlist $(SCAN_CHAIN_NETLIST)
+SCAN_SIM_TOP = $(SCAN_SIM) --top $(TOP_NAME) --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_CHAIN_NETLIST) \
+    --define SCAN_LEVEL_TOP
+
+scan-sim: scan-sim-chain scan-sim-top
+
+scan-sim-chain: place-chain
+	mkdir -p $(VERIFY)
+	time $(SCAN_SIM_CHAIN) --out $(VERIFY)/scan_chain 2>&1 | tee $(VERIFY)/scan_chain.log
+
+scan-sim-top: place-chain place-top
+	mkdir -p $(VERIFY)
+	time $(SCAN_SIM_TOP) --out $(VERIFY)/scan_top 2>&1 | tee $(VERIFY)/scan_top.log
+
+# The same run must fail on a chain with an open link and on a flop whose
+# scan enable is tied low
+scan-sim-bad: place-chain place-top
+	mkdir -p $(VERIFY)
+	$(SCAN_SIM_CHAIN) --out $(VERIFY)/scan_chain_bad --open-scan-in 1 --expect-fail \
+	    --expect "FAIL chain 1: bsc_chain: chain ends at a constant or open pin" \
+	    --expect "FAIL scan shift chain 1: scan_out is x" 2>&1 | tee $(VERIFY)/scan_chain_bad.log
+	$(SCAN_SIM_TOP) --out $(VERIFY)/scan_top_bad --tie-scan-enable 33 --expect-fail \
+	    --expect "FAIL scan shift chain 33" 2>&1 | tee $(VERIFY)/scan_top_bad.log
+
+# Four-state reset
+# Both resets are held for the specification's minimum lengths with the
+# clocks running, from a state that is unknown everywhere.
+RESET_SIM = SIM_RUN="$(SIM_RUN)" $(PYTHON) flow/reset_sim.py $(SIM_COMMON) --harness tests/reset/reset_tb.sv
+RESET_SIM_CHAIN = $(RESET_SIM) --top $(CHAIN_TOP) --netlist $(CHAIN_NETLIST)
+RESET_SIM_TOP = $(RESET_SIM) --top $(TOP_NAME) --netlist $(TOP_NETLIST) --netlist $(CHAIN_NETLIST) \
+    --define RESET_LEVEL_TOP
+
+reset-sim: reset-sim-chain reset-sim-top
+
+reset-sim-chain: $(CHAIN_NETLIST)
+	mkdir -p $(VERIFY)
+	time $(RESET_SIM_CHAIN) --out $(VERIFY)/reset_chain 2>&1 | tee $(VERIFY)/reset_chain.log
+
+reset-sim-top: $(CHAIN_NETLIST) $(TOP_NETLIST)
+	mkdir -p $(VERIFY)
+	time $(RESET_SIM_TOP) --out $(VERIFY)/reset_top 2>&1 | tee $(VERIFY)/reset_top.log
+
+# The same run must fail when the register behind an output keeps its start value
+reset-sim-bad: $(CHAIN_NETLIST) $(TOP_NETLIST)
+	mkdir -p $(VERIFY)
+	$(RESET_SIM_CHAIN) --out $(VERIFY)/reset_chain_bad --hold-register 'u_port.sol_rdata[0]$$' --expect-fail \
+	    --expect "FAIL reset" --expect "sol_rdata is 000000000000000X" 2>&1 | tee $(VERIFY)/reset_chain_bad.log
+	$(RESET_SIM_TOP) --out $(VERIFY)/reset_top_bad --hold-register u_out_fifo.fft_ready_q --expect-fail \
+	    --expect "fft_ready is x" --expect "fft_ready still not 1" 2>&1 | tee $(VERIFY)/reset_top_bad.log
