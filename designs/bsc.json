@@ -58,7 +58,9 @@
   "bench": {
     "top": "bsc_tb",
     "files": [
+      "tb/bsc_tb_if.sv",
       "tb/bsc_tb_pkg.sv",
+      "tb/bsc_tb_tests.sv",
       "tb/bsc_tb.sv"
     ],
     "inc": [],
@@ -77,7 +79,8 @@
       "+test=reset_crossing",
       "+test=reset_symbol",
       "+test=reg_reset",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=reset_both +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -47,7 +47,9 @@
       "rtl/bsc_solver.sv",
       "rtl/bsc_status_cdc.sv",
       "rtl/bsc_sync.sv",
+      "tb/bsc_tb_if.sv",
       "tb/bsc_tb_pkg.sv",
+      "tb/bsc_tb_tests.sv",
       "tb/bsc_tb.sv"
     ],
     "inc": [],
@@ -67,7 +69,8 @@
       "+test=reset_crossing",
       "+test=reset_symbol",
       "+test=reg_reset",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=reset_both +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
