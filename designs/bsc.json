@@ -86,7 +86,8 @@
   "spec": "doc/specification.rst",
   "model": "model/bsc_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "bsc_chain"
   ],
   "platform": "asap7",
   "flow": {

@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. Only faults
 that could be shown with a failing case were kept. Rows R1 to R14 come from
 the first review. Rows S1 to S5 come from a second review of the fixed plan,
-which looked again at the solver's fit, the layer commit and the resets. Each
+which looked again at the solver's fit, the layer commit and the resets. Row T1
+is a weakness that the testbench found later. Each
 fix is now part of the specification (*Bolsena-BSC specification*) or of
 *Bolsena-BSC interface*.
 
@@ -40,7 +41,7 @@ covers the row. *Bolsena-BSC verification plan* describes both.
        ``layer_valid`` fail the same way.
      - The three handshake outputs are gated at the port by the
        synchronizer's asynchronously asserted output.
-     - ``+test=reset_phases`` (each reset asserted at several clock phases
+     - ``+test=reset_phase`` (each reset asserted at several clock phases
        in mid-traffic, with a checker that no transfer completes in reset)
    * - R3
      - serious
@@ -51,7 +52,7 @@ covers the row. *Bolsena-BSC verification plan* describes both.
      - The register file is the master copy. Accesses during a core reset
        complete there, ``STATUS.core_reset`` records the reset, and every
        core setting is sent again before ``fft_ready`` rises.
-     - ``+test=core_reset`` (settings written during the reset and checked
+     - ``+test=reset_symbol`` (settings written during the reset and checked
        after it, a reset after set-up, an access in the first cycle after the
        release)
    * - R4
@@ -62,7 +63,7 @@ covers the row. *Bolsena-BSC verification plan* describes both.
      - ``bsc_clock_gate`` ORs the domain's synchronized reset into its
        enable.
      - Four-state reset simulation with no unknown control output, and
-       ``+test=both_resets`` from a random start state
+       ``+test=reset_both`` from a random start state
    * - R5
      - serious
      - The residual summed the Im parts of the pilots, which grow with the
@@ -101,7 +102,7 @@ covers the row. *Bolsena-BSC verification plan* describes both.
        wrong for the rest of the symbol.
      - Each carrier is unsynchronized until its tag changes, and that
        partial symbol captures no pilots and starts no pass.
-     - ``+test=core_reset`` (reset in mid-symbol)
+     - ``+test=reset_symbol`` (reset in mid-symbol)
    * - R9
      - minor
      - A threshold write lands halfway through a pass, so chains 0 to 3 and
@@ -182,8 +183,8 @@ covers the row. *Bolsena-BSC verification plan* describes both.
      - The committed and pending sets are kept apart. The committed set is
        loaded as the active set before ``fft_ready`` rises, and the pending
        set goes to the shadow.
-     - ``+test=core_reset`` (commit, write new weights, reset the core,
-       check both sets) and ``+test=both_resets``
+     - ``+test=reset_phase`` (commit, write new weights, reset the core,
+       check both sets) and ``+test=reset_both``
    * - S5
      - serious
      - After a register reset alone the register file returned to reset
@@ -191,4 +192,15 @@ covers the row. *Bolsena-BSC verification plan* describes both.
        values that were not in force.
      - The reset values are sent again and applied together at a symbol
        boundary, and the sticky ``STATUS.settings_lost`` tells software.
-     - ``+test=reg_reset`` and ``+test=both_resets``
+     - ``+test=reg_reset`` and ``+test=reset_both``
+   * - T1
+     - minor
+     - Found while testing: a second register reset before any symbol
+       boundary, with the FFT idle, holds the register port. The first
+       reset's resend leaves a layer commit armed, and the second resend's
+       weight writes wait for its flip.
+     - None in the RTL: the interface states that accesses behind a commit
+       wait for the next boundary. The port resumes at the first transfer
+       of the next symbol.
+     - ``+test=reset_crossing`` takes a core reset between register resets
+       and so does not show it; no run holds the port on purpose

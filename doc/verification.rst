@@ -121,7 +121,7 @@ inside the design, and also runs in the simulator in four states.
    * - ``+test=overrun``
      - ``CONTROL.solver_slow`` with back-to-back pilot symbols.
      - ``OVERRUN_COUNT`` and no commit from a stopped pass (R10).
-   * - ``+test=core_reset``
+   * - ``+test=reset_symbol``
      - ``rst_n`` alone at its minimum length in mid-traffic and in
        mid-symbol, settings written during the reset, weights written but
        not committed before it.
@@ -134,16 +134,19 @@ inside the design, and also runs in the simulator in four states.
      - ``STATUS.settings_lost``, the core keeps running, the reset values
        take effect together at a boundary (S5), an access in the first cycle
        after the release.
-   * - ``+test=both_resets``
+   * - ``+test=reset_both``, ``+test=reset_both +seed=2``
      - Both resets together at their minimum lengths, from a random start
-       state after random traffic and settings.
+       state after random traffic and settings, with two seeds.
      - Every counter and control output known and at its reset value (R4),
        the weights and settings after the resend (S4, S5).
-   * - ``+test=reset_phases``
-     - Each reset asserted at several phases of its clock in mid-traffic,
-       and in each cycle of a transfer across the register crossing.
-     - No transfer completes in reset (R2), and the crossing recovers from
-       every phase.
+   * - ``+test=reset_phase``
+     - Each reset asserted at several phases of its clock in mid-traffic.
+     - No transfer completes in reset on any of the three handshakes (R2).
+   * - ``+test=reset_crossing``
+     - ``reg_rst_n`` and ``rst_n`` asserted in each cycle of a transfer
+       across the register crossing.
+     - The crossing drops the pending request and recovers from every
+       offset.
 
 The workload run prints three figures, which the sign-off command holds to
 the goals of the specification:
