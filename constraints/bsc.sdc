@@ -95,10 +95,11 @@ if {![info exists scan_case]} {
 
 # Reset pins
 # Both are asserted asynchronously and released through the reset
-# synchronizers. Each pin is referred to its own clock, and the bound below
-# takes the place of the clocked check.
-set_input_delay {*}$at_clk 0 [get_ports rst_n]
-set_input_delay {*}$at_reg 0 [get_ports reg_rst_n]
+# synchronizers. Each pin is referred to its own clock's source edge, not to
+# the mean register arrival: the bound below is a delay from the pin, and a
+# reference pin would put the whole insertion delay inside it.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 # Asynchronous inputs keep the crossing bound of 0.9 ns
 set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # The release is synchronized, so the pins have no hold check

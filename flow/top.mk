@@ -1,5 +1,6 @@
 # Top level (bsc): synthesis with the chain partition as a black box, the
-# floorplan of eight partitions under the spine, and placement of the spine
+# floorplan of eight partitions under the spine, placement of the spine, its
+# clock trees, routing and the GDS with the partitions merged in
 
 TOP := $(BUILD)/bsc
 TOP_NAME := bsc
@@ -8,9 +9,12 @@ TOP_RTL = $(shell $(PYTHON) flow/top/rtl_top.py $(TOP_NAME) --package bsc_pkg.sv
 TOP_NETLIST := $(TOP)/synth/$(TOP_NAME).v
 TOP_THREADS := 4
 
-# Partition views from the partition flow: its LEF and its slow-corner timing
+# Partition views from the partition flow: its LEF and its slow-corner timing,
+# and from the clock tree on its fast-corner timing and its GDS
 CHAIN_ABSTRACT ?= $(CHAIN)/abstract
 CHAIN_VIEWS = $(CHAIN_ABSTRACT)/bsc_chain.lef $(CHAIN_ABSTRACT)/bsc_chain_slow.lib
+CHAIN_CORNER_VIEWS = $(CHAIN_VIEWS) $(CHAIN_ABSTRACT)/bsc_chain_fast.lib
+CHAIN_GDS ?= $(CHAIN)/final.gds
 
 # Floorplan (um)
 TOP_SPINE_HEIGHT := 36
@@ -24,12 +28,26 @@ TOP_TAP_CELL := TAPCELL_ASAP7_75t_L
 
 # Placement
 TOP_PLACE_DENSITY := 0.9
+TOP_SIGNAL_LAYERS := M2-M7
+TOP_CLOCK_LAYERS := M4-M7
 
-TOP_LAYOUT_ENV = LIBS="$(LIBS_SS)" SDC=$(TOP_SDC) OUT=$(TOP) NETLIST=$(TOP_NETLIST) \
+# Clock trees (ps)
+TOP_MAX_SKEW := 20
+TOP_MAX_SLEW := 60
+TOP_HOLD_MARGIN := 5
+
+# Global routing
+TOP_LAYER_ADJUSTMENT := 0.15
+
+TOP_LAYOUT_ENV = LIBS="$(LIBS_SS)" LIBS_FAST="$(LIBS_FF)" SDC=$(TOP_SDC) OUT=$(TOP) NETLIST=$(TOP_NETLIST) \
     CHAIN_LEF=$(CHAIN_ABSTRACT)/bsc_chain.lef CHAIN_LIB=$(CHAIN_ABSTRACT)/bsc_chain_slow.lib \
+    CHAIN_LIB_FAST=$(CHAIN_ABSTRACT)/bsc_chain_fast.lib \
     PYTHON=$(PYTHON) TAP_CELL=$(TOP_TAP_CELL) TOP_SPINE_HEIGHT=$(TOP_SPINE_HEIGHT) \
     TOP_CHANNEL=$(TOP_CHANNEL) TOP_SIDE_MARGIN=$(TOP_SIDE_MARGIN) TOP_SOUTH_MARGIN=$(TOP_SOUTH_MARGIN) \
-    TOP_ROW_HALO=$(TOP_ROW_HALO) TOP_CORE_SPACE=$(TOP_CORE_SPACE) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+    TOP_ROW_HALO=$(TOP_ROW_HALO) TOP_CORE_SPACE=$(TOP_CORE_SPACE) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+    TOP_SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+    TOP_MAX_SKEW=$(TOP_MAX_SKEW) TOP_MAX_SLEW=$(TOP_MAX_SLEW) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+    TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT)
 TOP_CHECK = $(PYTHON) flow/check_top.py --order flow/top/pin_order.txt \
     --chain-lef $(CHAIN_ABSTRACT)/bsc_chain.lef --spine $(TOP_SPINE_RANGE) --channel $(TOP_CHANNEL)
 TOP_SCAN_CHECK = --scan $(LEFS)
@@ -40,14 +58,25 @@ TOP_FLOORPLAN_SCRIPTS := flow/top/floorplan.tcl flow/top/grid.tcl flow/pins_top.
     flow/bumps.py flow/chain/read_design.tcl flow/chain/checks.tcl flow/chain/scan_swap.tcl flow/top.mk
 TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/scan_stitch.tcl flow/chain/read_design.tcl \
     flow/chain/checks.tcl flow/top.mk
+TOP_CTS_SCRIPTS := flow/top/cts.tcl flow/top/corners.tcl flow/chain/checks.tcl flow/top.mk
+TOP_GLOBAL_ROUTE_SCRIPTS := flow/top/global_route.tcl flow/top/corners.tcl flow/top.mk
+TOP_ROUTE_SCRIPTS := flow/top/route.tcl flow/top/corners.tcl flow/top.mk
+TOP_FINISH_SCRIPTS := flow/top/finish.tcl flow/top/corners.tcl flow/chain/checks.tcl flow/top.mk
 
-.PHONY: synth-top floorplan-top place-top check-top check-top-bad check-top-scan-bad pictures-top
+.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top finish-top gds-top \
+    sources-top check-top check-top-sources check-top-bad check-top-scan-bad pictures-top
 
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP)/floorplan.odb
 place-top: $(TOP)/place.odb
+cts-top: $(TOP)/cts.odb
+global-route-top: $(TOP)/global_route.odb
+route-top: $(TOP)/route.odb
+finish-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
 
-$(TOP)/synth.sum $(TOP_NETLIST) $(TOP)/floorplan.odb $(TOP)/place.odb: private THREADS := $(TOP_THREADS)
+$(TOP)/synth.sum $(TOP_NETLIST) $(TOP)/floorplan.odb $(TOP)/place.odb $(TOP)/cts.odb $(TOP)/global_route.odb \
+    $(TOP)/route.odb $(TOP)/final.odb: private THREADS := $(TOP_THREADS)
 
 # Synthesis: the partition is a cell of its own Liberty view
 $(TOP)/synth.sum: FORCE $(CHAIN_VIEWS)
@@ -83,13 +112,73 @@ $(TOP)/place.odb: $(TOP)/place.sum $(TOP)/floorplan.odb
 	    --table $(TOP)/bumps/bumps.txt
 	PICTURE_DEF=$(TOP)/place.def PICTURE_NAME=place $(TOP_PICTURE)
 
-# Pin sides and order, partitions, channels, layers, supply straps and scan chains
-check-top: $(TOP)/place.odb
-	$(TOP_CHECK) --def $(TOP)/place.def $(TOP_SCAN_CHECK)
+# Clock trees at the slow and fast corners, with the partition clock pins
+# reached early by the partition's own insertion delay
+$(TOP)/cts.sum: FORCE $(TOP)/place.odb
+	@$(call checksum,$@,$(TOP)/place.odb $(TOP_SDC) $(CHAIN_CORNER_VIEWS) $(TOP_CTS_SCRIPTS) tools/tools.mk)
 
-pictures-top: $(TOP)/place.odb
+$(TOP)/cts.odb: $(TOP)/cts.sum $(TOP)/place.odb $(CHAIN_CORNER_VIEWS)
+	time $(TOP_LAYOUT_ENV) $(LAYOUT_RUN) flow/top/cts.tcl 2>&1 | tee $(TOP)/cts.log
+
+# Global routing with its repair, then detailed routing
+$(TOP)/global_route.sum: FORCE $(TOP)/cts.odb
+	@$(call checksum,$@,$(TOP)/cts.odb $(TOP_SDC) $(CHAIN_CORNER_VIEWS) $(TOP_GLOBAL_ROUTE_SCRIPTS) \
+	    tools/tools.mk)
+
+$(TOP)/global_route.odb: $(TOP)/global_route.sum $(TOP)/cts.odb
+	time $(TOP_LAYOUT_ENV) $(LAYOUT_RUN) flow/top/global_route.tcl 2>&1 | tee $(TOP)/global_route.log
+
+$(TOP)/route.sum: FORCE $(TOP)/global_route.odb
+	@$(call checksum,$@,$(TOP)/global_route.odb $(TOP_SDC) $(CHAIN_CORNER_VIEWS) $(TOP_ROUTE_SCRIPTS) \
+	    tools/tools.mk)
+
+$(TOP)/route.odb: $(TOP)/route.sum $(TOP)/global_route.odb
+	time $(TOP_LAYOUT_ENV) $(LAYOUT_RUN) flow/top/route.tcl 2>&1 | tee $(TOP)/route.log
+
+# Fill, the final database, its netlist and the layout checks
+$(TOP)/finish.sum: FORCE $(TOP)/route.odb
+	@$(call checksum,$@,$(TOP)/route.odb $(TOP_SDC) $(CHAIN_CORNER_VIEWS) $(TOP_FINISH_SCRIPTS) tools/tools.mk)
+
+$(TOP)/final.odb: $(TOP)/finish.sum $(TOP)/route.odb
+	time $(TOP_LAYOUT_ENV) $(LAYOUT_RUN) flow/top/finish.tcl 2>&1 | tee $(TOP)/finish.log
+	$(TOP_CHECK) --def $(TOP)/final.def $(TOP_SCAN_CHECK) | tee $(TOP)/final_check.txt
+	$(PYTHON) flow/bumps.py --def $(TOP)/final.def --sources $(TOP)/bumps/sources.toml \
+	    --table $(TOP)/bumps/bumps.txt
+	PICTURE_DEF=$(TOP)/final.def PICTURE_NAME=final $(TOP_PICTURE)
+
+# The GDS with the kit's cells and each partition's own layout merged in. It
+# is streamed beside the DEF, whose folder the LEF paths count from.
+TOP_GDS_CELLS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(TOP)/gds.sum: FORCE $(TOP)/final.odb $(CHAIN_GDS)
+	@$(call checksum,$@,$(TOP)/final.def $(CHAIN_ABSTRACT)/bsc_chain.lef $(CHAIN_GDS) flow/top/gds.py \
+	    flow/top.mk)
+
+$(TOP)/final.gds: $(TOP)/gds.sum $(TOP)/final.odb $(CHAIN_GDS)
+	time $(PYTHON) flow/top/gds.py --def $(TOP)/final.def --lef $(LEFS) $(CHAIN_ABSTRACT)/bsc_chain.lef \
+	    --gds $(TOP_GDS_CELLS) --tech $(KIT_DIR)/KLayout/asap7.lyt --partition bsc_chain=$(CHAIN_GDS) \
+	    --blank fakeram_256x64 \
+	    -o $@ 2>&1 | tee $(TOP)/gds.log
+
+# Sign-off's IR sources, one set of points along each M9 strap under each
+# bump. sources-top rewrites them in the sign-off configuration, and
+# check-top-sources fails while the committed ones differ from the layout's.
+TOP_SIGNOFF := signoff/bsc.toml
+
+sources-top: $(TOP)/final.odb
+	$(PYTHON) flow/bumps.py --def $(TOP)/final.def --config $(TOP_SIGNOFF)
+
+check-top-sources: $(TOP)/final.odb
+	$(PYTHON) flow/bumps.py --def $(TOP)/final.def --config $(TOP_SIGNOFF) --check
+
+# Pin sides and order, partitions, channels, layers, supply straps and scan chains
+check-top: $(TOP)/final.odb
+	$(TOP_CHECK) --def $(TOP)/final.def $(TOP_SCAN_CHECK)
+
+pictures-top: $(TOP)/final.odb
 	PICTURE_DEF=$(TOP)/floorplan.def PICTURE_NAME=floorplan $(TOP_PICTURE)
 	PICTURE_DEF=$(TOP)/place.def PICTURE_NAME=place $(TOP_PICTURE)
+	PICTURE_DEF=$(TOP)/final.def PICTURE_NAME=final $(TOP_PICTURE)
 
 # The same check must fail on a floorplan that breaks each rule
 BAD_TOP_FLOORPLAN := tests/cases/bad_top_floorplan

@@ -8,7 +8,7 @@ set_thread_count $::env(THREADS)
 read_db $::env(OUT)/floorplan.odb
 read_constraints $::env(SDC)
 source $::env(KIT_DIR)/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE)
 
 # Global placement

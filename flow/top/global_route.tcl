@@ -1,0 +1,62 @@
+# Top-level global routing and the repair on its routes
+
+source flow/top/corners.tcl
+set_thread_count $::env(THREADS)
+
+read_db $::env(OUT)/cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(KIT_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+
+# Signals stay on M2 to M7, because M8 and M9 carry the supply alone
+set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(TOP_SIGNAL_LAYERS) $::env(TOP_LAYER_ADJUSTMENT)
+set reports $::env(OUT)/reports
+file mkdir $reports
+global_route -verbose -congestion_report_file $reports/congestion.rpt
+report_wire_length -global_route -summary
+estimate_parasitics -global_routing
+report_corners global_route
+
+# Repair on the global routes, which are then mended where cells moved
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+
+# Port buffers
+# Sign-off wants a buffer between each switching port and the logic. The
+# repairs leave most ports with one, and the rest get theirs here, after the
+# last repair. The clock ports lead into their trees, and the supply ports
+# are left out.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in {clk reg_clk}} {
+        continue
+    }
+    set bare ""
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ![regexp {^(BUF|HB)} [$master getName]]} {
+            set bare [$master getName]
+        }
+    }
+    if {$bare ne ""} {
+        insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_SL \
+            -buffer_name port_buffer -net_name port_net
+        puts "global route: [$bterm getName] meets $bare and gets a port buffer"
+    }
+}
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_corners repaired
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $::env(OUT)/global_route.odb
