@@ -214,9 +214,31 @@ ci-chain: check-chain check-chain-bad equiv-chain abstract-chain finish-chain
 CI_TARGETS := ci-chain
 -include flow/top.mk
 -include flow/verify.mk
+-include flow/power.mk
 
-.PHONY: ci signoff clean-chain
-ci: $(CI_TARGETS)
+# ---------------------------------------------------------------------------
+# Continuous integration: the model's tests, the sign-off command's design,
+# bench and mutant checks on the RTL, the partition flow with its checks and
+# equivalence, and the early sign-off of both levels
+
+.PHONY: ci model-test bench-ci mutants-ci early-ci signoff clean-chain
+CI_OUT := $(BUILD)/signoff/ci
+
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+bench-ci:
+	signoff run signoff/bsc.toml --only lock,design,bench --out $(CI_OUT)/bsc_bench -j $(THREADS)
+	signoff run signoff/bsc_chain.toml --only lock,design,bench --out $(CI_OUT)/bsc_chain_bench -j $(THREADS)
+
+mutants-ci:
+	signoff run signoff/bsc.toml --only mutants --out $(CI_OUT)/bsc_mutants -j $(THREADS)
+
+early-ci: $(CHAIN)/place.odb $(TOP)/place.odb
+	signoff run signoff/bsc_chain.toml --early $(CHAIN)/place.def --out $(CI_OUT)/bsc_chain_early -j $(THREADS)
+	signoff run signoff/bsc.toml --early $(TOP)/place.def --out $(CI_OUT)/bsc_early -j $(THREADS)
+
+ci: model-test bench-ci mutants-ci $(CI_TARGETS) early-ci
 
 signoff:
 	@echo "signoff: the top level has no layout yet; run 'make ci' for the partition flow"

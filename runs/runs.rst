@@ -1,0 +1,91 @@
+Runs
+====
+
+One row for each run that reached a stage and decided something. Slacks are
+in ps at SS (hold at FF where the run had both corners; before the clock tree
+at SS with ideal clocks). Area is standard-cell area unless marked. The
+records beside this table give the paths, causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first synthesis, SUBBANDS 16 and 32
+     - both
+     - synthesis
+     - (estimate only)
+     -
+     -
+     -
+     -
+     - partition 16,231 / 20,264 cells, top 28,632 / 28,729 cells
+     - ``first_synthesis.rst``
+   * - first partition placement (SUBBANDS 16)
+     - ``bsc_chain``
+     - detailed placement
+     - +21.7
+     - 0
+     - -7.7 (ideal clocks)
+     - not routed
+     - not routed
+     - 2,619 um2 cells, 57.0% utilization
+     - ``placement.rst``
+   * - first top placement, stand-in partition views
+     - ``bsc``
+     - detailed placement
+     - -399.0 (-48.3 outside scan)
+     - -16,117
+     - -19.7
+     - not routed
+     - not routed
+     - 20.4% of the spine
+     - ``placement.rst``
+   * - partition placement, SUBBANDS 32
+     - ``bsc_chain``
+     - detailed placement
+     - +53.9
+     - 0
+     - +7.7 (ideal clocks)
+     - not routed
+     - not routed
+     - 59.0% utilization
+     - ``placement.rst``
+   * - top placement, real partition views
+     - ``bsc``
+     - detailed placement
+     - +0.9
+     - 0
+     - -7.2 (ideal clocks)
+     - not routed
+     - not routed
+     - 21.7% of the spine
+     - ``placement.rst``
+   * - partition to GDS and sign-off
+     - ``bsc_chain``
+     - GDS, whole sign-off
+     - +35.0 (sign-off)
+     - 0
+     - +5.6 at FF (sign-off)
+     - 0
+     - 0 router markers; deck clean
+     - 4,734 um2 cells, 62.9% utilization
+     - ``chain_signoff.rst``
+   * - top to GDS, reset pins on the mean arrival
+     - ``bsc``
+     - GDS
+     - -351 (sign-off timing: reset bound), -194 (clk group)
+     - -14,200
+     - +28.4 SS, +8.3 FF
+     - 0
+     - 0
+     - 23.8% of the spine
+     - ``top_route.rst``
