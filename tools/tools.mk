@@ -24,3 +24,9 @@ SIM_VERSION = $(SIM) --version
 # Gate-level simulation in four states, with the cells' timing off. The
 # scripts put the testbench's top module for @TOP@ and a file list for @FILES@.
 SIM_RUN = $(SIM) sim -nospecify --threads $(SIM_THREADS) --top @TOP@ -f @FILES@
+
+# RTL simulation with a dump of the design's nets, for the power estimate. The
+# scripts put the top module for @TOP@ and a file list for @FILES@. Unpacked
+# arrays go into the dump as well, because many registers are held in them.
+SIM_DUMP_ARRAYS := +vcd_arrays
+SIM_DUMP_RUN = $(SIM) sim --threads $(SIM_THREADS) $(SIM_DUMP_ARRAYS) --top @TOP@ -f @FILES@
