@@ -48,9 +48,16 @@ The block places about 224,000 instances (16,000 + 8 x 26,000) and 32 SRAMs.
 The partition is instantiated with no parameter override, so all eight copies
 share one layout.
 
+The first synthesis of both levels gave the partition 16,231 cells at 16
+subbands and 20,264 at 32, and the top's own logic about 28,700 at either
+value, the solver taking about 17,900 of it. ``SUBBANDS`` is therefore 32,
+which brings the partition and the whole block (190,841 synthesized
+instances) nearest their estimates. The run record *First synthesis and the
+choice of SUBBANDS* gives the counts.
+
 The sizing parameter is ``SUBBANDS`` in ``bsc_pkg``, the number of fit
-subbands per carrier. It is 16 for the first synthesis and is then set to 8,
-16 or 32, whichever comes nearest the estimates. It moves the partition's size
+subbands per carrier. It was 16 for the first synthesis and could then be set
+to 8, 16 or 32, whichever came nearest the estimates. It moves the partition's size
 most, because each partition keeps two banks of 2 x ``SUBBANDS`` subband sums
 of 40 bits, which is 2,560 flops at 16 subbands. Throughput does not depend
 on it.
@@ -532,7 +539,9 @@ then needs:
 - at 1:2: width sqrt(13,149 / 2) = 81.1 um
 
 We take a core of 81.0 x 162.0 um (1,500 sites by 600 rows), which gives a
-utilization of 53.1%. The short edge faces north, and all ports lie on it.
+utilization of 53.1%. The flow sizes the core from the synthesized cell area
+instead: at 32 subbands it came out at 12,076 um2 of core in a die of
+81.97 x 159.84 um, at 53.0% starting utilization. The short edge faces north, and all ports lie on it.
 The partition routes on M1 to M6.
 
 The four SRAMs sit at the south end in two columns, flush with the west and

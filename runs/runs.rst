@@ -89,3 +89,23 @@ records beside this table give the paths, causes and fixes.
      - 0
      - 23.8% of the spine
      - ``top_route.rst``
+   * - top to GDS, reset pins on their source edge
+     - ``bsc``
+     - GDS
+     - -10.8 (one combiner path)
+     - -10.8
+     - +27.3 SS, +8.3 FF
+     - 0
+     - 0
+     - 23.8% of the spine
+     - ``top_route.rst``
+   * - power estimate, sustained workload and virus
+     - whole block
+     - synthesized netlists, TT
+     - 
+     -
+     -
+     -
+     -
+     - 205.88 mW and 258.59 mW standard-cell power, ratio 1.256
+     - ``power_estimate.rst``

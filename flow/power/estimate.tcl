@@ -1,0 +1,43 @@
+# Power of the synthesized block for one workload, at the typical corner
+
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+foreach netlist $::env(NETLISTS) {
+    read_verilog $netlist
+}
+link_design $::env(TOP)
+read_sdc $::env(SDC)
+
+# Activity
+# Inputs without an entry take the default below. No global activity is set,
+# because a global value replaces the propagation through the logic and the
+# two workloads would then differ only at the registers.
+set_power_activity -input -activity $::env(INPUT_ACTIVITY) -duty 0.5
+read_saif -scope $::env(SCOPE) $::env(SAIF)
+
+# Annotation of the state pins, counted by the tool
+set pins_file [open $::env(PINS)]
+set listed 0
+set annotated 0
+while {[gets $pins_file path] >= 0} {
+    incr listed
+    set pin [sta::find_pin $path]
+    if {$pin ne "NULL" && [lindex [get_property $pin activity] 2] eq "saif"} {
+        incr annotated
+    }
+}
+close $pins_file
+puts "state pins annotated $annotated of $listed"
+# A dump that misses much of the design would give a figure from defaults
+if {$listed == 0 || $annotated < $::env(MIN_SHARE) * $listed} {
+    puts "power: the annotated share is under $::env(MIN_SHARE), so no power is reported"
+    exit 1
+}
+report_activity_annotation
+
+# Power by group, then the SRAMs alone
+report_power -digits 6
+set srams [get_cells -hierarchical -filter "ref_name == $::env(SRAM_CELL)"]
+puts "sram instances [llength $srams]"
+report_power -instances $srams -digits 6
