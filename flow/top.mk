@@ -61,9 +61,10 @@ TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/scan_stitch.tcl flow/chain/read
 TOP_CTS_SCRIPTS := flow/top/cts.tcl flow/top/corners.tcl flow/chain/checks.tcl flow/top.mk
 TOP_GLOBAL_ROUTE_SCRIPTS := flow/top/global_route.tcl flow/top/corners.tcl flow/top.mk
 TOP_ROUTE_SCRIPTS := flow/top/route.tcl flow/top/corners.tcl flow/top.mk
+TOP_ECO_SCRIPTS := flow/top/eco.tcl flow/top/corners.tcl flow/top.mk
 TOP_FINISH_SCRIPTS := flow/top/finish.tcl flow/top/corners.tcl flow/chain/checks.tcl flow/top.mk
 
-.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top finish-top gds-top \
+.PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top eco-top finish-top gds-top \
     sources-top check-top check-top-sources check-top-bad check-top-scan-bad pictures-top
 
 synth-top: $(TOP_NETLIST)
@@ -72,11 +73,12 @@ place-top: $(TOP)/place.odb
 cts-top: $(TOP)/cts.odb
 global-route-top: $(TOP)/global_route.odb
 route-top: $(TOP)/route.odb
+eco-top: $(TOP)/eco.odb $(TOP)/final.odb
 finish-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 
 $(TOP)/synth.sum $(TOP_NETLIST) $(TOP)/floorplan.odb $(TOP)/place.odb $(TOP)/cts.odb $(TOP)/global_route.odb \
-    $(TOP)/route.odb $(TOP)/final.odb: private THREADS := $(TOP_THREADS)
+    $(TOP)/route.odb $(TOP)/eco.odb $(TOP)/final.odb: private THREADS := $(TOP_THREADS)
 
 # Synthesis: the partition is a cell of its own Liberty view
 $(TOP)/synth.sum: FORCE $(CHAIN_VIEWS)
@@ -135,12 +137,30 @@ $(TOP)/route.sum: FORCE $(TOP)/global_route.odb
 $(TOP)/route.odb: $(TOP)/route.sum $(TOP)/global_route.odb
 	time $(TOP_LAYOUT_ENV) $(LAYOUT_RUN) flow/top/route.tcl 2>&1 | tee $(TOP)/route.log
 
-# Fill, the final database, its netlist and the layout checks
-$(TOP)/finish.sum: FORCE $(TOP)/route.odb
-	@$(call checksum,$@,$(TOP)/route.odb $(TOP_SDC) $(CHAIN_CORNER_VIEWS) $(TOP_FINISH_SCRIPTS) tools/tools.mk)
+# ECO on the routed database, which takes hold buffers off the paths that
+# still miss setup at the slow corner
+$(TOP)/eco.sum: FORCE $(TOP)/route.odb
+	@$(call checksum,$@,$(TOP)/route.odb $(TOP_SDC) $(CHAIN_CORNER_VIEWS) $(TOP_ECO_SCRIPTS) tools/tools.mk)
 
-$(TOP)/final.odb: $(TOP)/finish.sum $(TOP)/route.odb
-	time $(TOP_LAYOUT_ENV) $(LAYOUT_RUN) flow/top/finish.tcl 2>&1 | tee $(TOP)/finish.log
+$(TOP)/eco.odb: $(TOP)/eco.sum $(TOP)/route.odb
+	time $(TOP_LAYOUT_ENV) $(LAYOUT_RUN) flow/top/eco.tcl 2>&1 | tee $(TOP)/eco.log
+
+# Fill, the final database, its netlist and the layout checks, from the ECO's
+# result. The finish reads the database named route.odb in its output folder,
+# so it runs in a folder of its own where that name points at eco.odb, and its
+# outputs are moved up beside the other stages.
+TOP_FINISH_DIR := $(TOP)/eco_finish
+
+$(TOP)/finish.sum: FORCE $(TOP)/eco.odb
+	@$(call checksum,$@,$(TOP)/eco.odb $(TOP_SDC) $(CHAIN_CORNER_VIEWS) $(TOP_FINISH_SCRIPTS) tools/tools.mk)
+
+$(TOP)/final.odb: $(TOP)/finish.sum $(TOP)/eco.odb
+	mkdir -p $(TOP_FINISH_DIR)
+	ln -sfn ../eco.odb $(TOP_FINISH_DIR)/route.odb
+	ln -sfn ../reports $(TOP_FINISH_DIR)/reports
+	time $(TOP_LAYOUT_ENV) OUT=$(TOP_FINISH_DIR) $(LAYOUT_RUN) flow/top/finish.tcl 2>&1 | tee $(TOP)/finish.log
+	mv $(TOP_FINISH_DIR)/final.def $(TOP_FINISH_DIR)/final.v $(TOP_FINISH_DIR)/final.spef $(TOP)/
+	mv $(TOP_FINISH_DIR)/final.odb $@
 	$(TOP_CHECK) --def $(TOP)/final.def $(TOP_SCAN_CHECK) | tee $(TOP)/final_check.txt
 	$(PYTHON) flow/bumps.py --def $(TOP)/final.def --sources $(TOP)/bumps/sources.toml \
 	    --table $(TOP)/bumps/bumps.txt
