@@ -329,6 +329,48 @@ package bsc_tb_tests_pkg;
       end
     endtask
 
+    // A pass over noise-free channels must accept every chain. The ramps are held to the specification's
+    // tolerances with some room added for the rounding of the 12-bit samples.
+    task check_pass_ideal(int pilot, int profile, string what);
+      real phase;
+      real slope;
+      longint ideal [3];
+      int difference;
+      int worst [2];
+      worst = '{0, 0};
+      if (pass_state[pilot] != PASS_DONE) begin
+        fail($sformatf("%s: the pass did not finish", what));
+        return;
+      end
+      if (pass_accepted[pilot] !== 8'hFF) begin
+        fail($sformatf("%s: accepted chains %08b, every chain fits its noise-free channel", what, pass_accepted[pilot]));
+      end
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        phase = profile_phase[profile][chain];
+        slope = profile_slope[profile][chain];
+        ideal[0] = longint'($floor(phase * 16777216.0 + 0.5));
+        ideal[1] = longint'($floor((phase + slope * STIMULUS_SPACING) * 16777216.0 + 0.5));
+        ideal[2] = longint'($floor(slope * 16777216.0 + 0.5));
+        if (!pass_accepted[pilot][chain]) begin
+          continue;
+        end
+        for (int field = 0; field < 3; field++) begin
+          difference = int'($signed(Reference::ramp_field(pass_ramps[pilot], chain, field) - 24'(ideal[field])));
+          if (difference < 0) begin
+            difference = -difference;
+          end
+          if (difference > worst[field / 2]) begin
+            worst[field / 2] = difference;
+          end
+          if (field == 2 ? difference > 20 : difference > 65536 + 8192) begin
+            fail($sformatf("%s: chain %0d ramp field %0d is %06h, the channel's %06h", what, chain, field,
+                           Reference::ramp_field(pass_ramps[pilot], chain, field), 24'(ideal[field])));
+          end
+        end
+      end
+      $display("%s: ramps within %0d LSB of the channel's phases and %0d LSB of its slopes", what, worst[0], worst[1]);
+    endtask
+
     task test_solver();
       logic [31:0] status;
       int first;
@@ -369,6 +411,57 @@ package bsc_tb_tests_pkg;
       end
       check_counters("solver end");
       check_ramp_registers("solver end");
+
+      // Noise-free channels in both banks against a threshold of 64. Chain 0's carriers are a quarter turn
+      // apart at equal pilot indices and chain 4's half a turn, so a word or sum taken from the other carrier
+      // shows. In the second pass chain 2 stands at half a turn in subband 25, where a lost sum reads 0.
+      // Guard bins carry pilots too, and the first occupied pilot is odd, so its word also holds the
+      // guard pilot before it.
+      set_profile(5, 0, 1900.0, 0.10, 0.000075);
+      set_profile(5, 1, 300.0, 0.62, -0.00022);
+      set_profile(5, 2, 1200.0, 0.7714, 0.00011);
+      set_profile(5, 3, 800.0, 0.80, -0.00013);
+      set_profile(5, 4, 1500.0, -0.047, 0.00015);
+      set_profile(5, 5, 2000.0, 0.45, -0.00006);
+      set_profile(5, 6, 600.0, 0.15, 0.00026);
+      set_profile(5, 7, 1700.0, 0.70, -0.00009);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        set_profile(7, chain, profile_amplitude[5][chain], profile_phase[5][chain] + (chain == 4 ? 0.5 : 0.37),
+                    profile_slope[5][chain]);
+      end
+      reg_write_value(ADDRESS_THRESHOLD, 32'h0000_0040);
+      reg_write_value(ADDRESS_OCCUPIED, {4'h0, 12'd3631, 4'h0, 12'd449});
+      settle();
+      stimulus_first = 0;
+      stimulus_last = SUBCARRIERS - 1;
+      guard_twist = 1'b1;
+      plan_full(2, ORDER_ALTERNATE, DATA_TYPICAL, PILOTS_CHANNEL, 5);
+      plan_full(3, ORDER_RANDOM, DATA_TYPICAL, PILOTS_CHANNEL, 7);
+      plan_full(6, ORDER_ALTERNATE, DATA_TYPICAL, PILOTS_NONE, 0);
+      plan_symbol(7, 100, 100, 0, 0, ORDER_ALTERNATE, DATA_TYPICAL, PILOTS_NONE, 0);
+      first = symbol_index + 1;
+      finish_traffic();
+      guard_twist = 1'b0;
+      stimulus_first = int'(RESET_OCCUPIED[11:0]);
+      stimulus_last = int'(RESET_OCCUPIED[27:16]);
+      check_pass_ideal(first, 5, "first noise-free pass");
+      check_pass_ideal(first + 1, 7, "second noise-free pass");
+
+      // One occupied subband per carrier: no chain can be fitted, whatever the threshold
+      reg_write_value(ADDRESS_OCCUPIED, {4'h0, 12'd1144, 4'h0, 12'd1024});
+      reg_write_value(ADDRESS_THRESHOLD, 32'h0000_FFFF);
+      settle();
+      plan_full(2, ORDER_ALTERNATE, DATA_TYPICAL, PILOTS_CHANNEL, 5);
+      plan_full(6, ORDER_ALTERNATE, DATA_TYPICAL, PILOTS_NONE, 0);
+      plan_symbol(7, 100, 100, 0, 0, ORDER_ALTERNATE, DATA_TYPICAL, PILOTS_NONE, 0);
+      first = symbol_index + 1;
+      finish_traffic();
+      if (pass_state[first] != PASS_DONE || pass_accepted[first] !== 8'h00) begin
+        fail($sformatf("a pass with one occupied subband accepted chains %08b", pass_accepted[first]));
+      end
+      reg_idle(STATUS_LAG);
+      check_counters("solver end, one occupied subband");
+      check_ramp_registers("solver end, one occupied subband");
     endtask
 
     // A slow residual pass overruns, and the next symbol's pass starts at the same boundary
@@ -538,14 +631,18 @@ package bsc_tb_tests_pkg;
       reg_write_value(ADDRESS_PILOT_MASK, 32'h0000_000C);
       settle();
       source_rate = 100;
+      // The symbol after the reset turns carrier 1 a quarter turn against the captured carrier 0
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        set_profile(5, chain, 1000.0, 0.45 + 0.05 * chain, -0.0001 * chain);
+      end
       plan_symbol(1, 20, 20, 4076, 4076, ORDER_ALTERNATE, DATA_TYPICAL, PILOTS_NONE, 4);
-      plan_full(2, ORDER_ALTERNATE, DATA_TYPICAL, PILOTS_CHANNEL, 4);
-      plan_full(3, ORDER_ALTERNATE, DATA_TYPICAL, PILOTS_CHANNEL, 4);
+      plan_full(2, ORDER_SEQUENTIAL, DATA_TYPICAL, PILOTS_CHANNEL, 4);
+      plan_full(3, ORDER_ALTERNATE, DATA_TYPICAL, PILOTS_CHANNEL, 5);
       plan_symbol(4, 3000, 3000, 0, 0, ORDER_ALTERNATE, DATA_TYPICAL, PILOTS_NONE, 4);
       first = symbol_index + 1;
-      wait_into_symbol(first, 4000);
+      wait_into_symbol(first, 5000);
 
-      // Core reset in the pilot symbol, programmed while it is held
+      // Core reset in the pilot symbol after carrier 0 has ended, programmed while it is held
       @(posedge vif.clk);
       #(clk_period * random_real(3));
       vif.rst_n = 1'b0;
@@ -553,7 +650,7 @@ package bsc_tb_tests_pkg;
       write_weights(weights);
       commit_weights(1'b0);
       write_weights(random_weights(3, 30000));
-      reg_write_value(ADDRESS_THRESHOLD, 32'h0);
+      reg_write_value(ADDRESS_THRESHOLD, 32'h40);
       reg_idle(STATUS_LAG);
       check_status(32'h0000_0001, 32'h0000_0001, "core_reset while rst_n is low");
       @(posedge vif.clk);
@@ -561,7 +658,7 @@ package bsc_tb_tests_pkg;
       vif.rst_n = 1'b1;
       after = symbol_index;
       @(posedge vif.reg_clk);
-      reg_expect(ADDRESS_THRESHOLD, 32'h0, 32'hFFFF_FFFF, "first access after the core reset");
+      reg_expect(ADDRESS_THRESHOLD, 32'h40, 32'hFFFF_FFFF, "first access after the core reset");
       reg_idle(STATUS_LAG);
       check_counters("counters after the core reset");
       check_ramp_registers("RAMP after the core reset");
@@ -575,10 +672,11 @@ package bsc_tb_tests_pkg;
       check_counters("no pass over the partial symbol");
       check_status(32'h0000_0000, 32'h0000_0004, "solver_busy after the partial symbol");
 
-      // The complete pilot symbol's pass runs with the threshold written in reset and rejects every chain
+      // The partial symbol held carrier 1 only, so carrier 0 stays unsynchronized through the next pilot
+      // symbol and captures nothing. Its old words and sums disagree with carrier 1, and every chain fails.
       finish_traffic();
       if (pass_state[after + 1] != PASS_DONE || pass_accepted[after + 1] != 0) begin
-        fail("the pass after the core reset did not reject every chain with threshold 0");
+        fail($sformatf("the pass with carrier 0 unsynchronized accepted chains %08b", pass_accepted[after + 1]));
       end
       check_counters("after the pass");
     endtask
