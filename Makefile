@@ -240,9 +240,16 @@ early-ci: $(CHAIN)/place.odb $(TOP)/place.odb
 
 ci: model-test bench-ci mutants-ci $(CI_TARGETS) early-ci
 
-signoff:
-	@echo "signoff: the top level has no layout yet; run 'make ci' for the partition flow"
-	@exit 1
+# Both levels from a clean checkout to GDS, the whole sign-off of each level
+# one after the other (the partition first, since the top's levels check reads
+# its report), then the project's own scripts. A failing step stops it.
+.PHONY: signoff-top
+signoff-top: $(TOP)/final.gds signoff-chain
+	mkdir -p $(BUILD)/signoff
+	time signoff run signoff/bsc.toml --out $(BUILD)/signoff/bsc -j $(SIGNOFF_JOBS) 2>&1 \
+	    | tee $(BUILD)/signoff/bsc.log
+
+signoff: signoff-top scan-sim reset-sim power-estimate
 
 clean-chain:
 	rm -rf $(CHAIN)

@@ -1,6 +1,9 @@
 Runs
 ====
 
+``runs/signoff.csv`` holds the figures of the last whole sign-off run of the
+partition; the sign-off command writes it with ``--record``.
+
 One row for each run that reached a stage and decided something. Slacks are
 in ps at SS (hold at FF where the run had both corners; before the clock tree
 at SS with ideal clocks). Area is standard-cell area unless marked. The
@@ -109,3 +112,33 @@ records beside this table give the paths, causes and fixes.
      -
      - 205.88 mW and 258.59 mW standard-cell power, ratio 1.256
      - ``power_estimate.rst``
+   * - top ECO on the routed database
+     - ``bsc``
+     - GDS
+     - +12.0 (sign-off timing), +4.7 (flow)
+     - 0
+     - +7.1 at FF (sign-off timing)
+     - 0
+     - 0
+     - two hold buffers removed
+     - ``top_route.rst``
+   * - partition whole sign-off with the finished bench
+     - ``bsc_chain``
+     - whole sign-off
+     - +35.0
+     - 0
+     - +5.6 at FF
+     - 0
+     - deck clean
+     - 25 checks pass; ir 0.752% / 0.579% against 0.4%, mutants 24/30 and 11/20
+     - ``chain_signoff.rst``, ``mutants_round2.rst``
+   * - top whole sign-off
+     - ``bsc``
+     - whole sign-off
+     - not negative (slack 42 of 42)
+     - 0
+     - not negative
+     - 0
+     - see the record
+     - ir, power, lvs, grid, routing, clocks, crossings, gatesim, coverage pass
+     - ``top_signoff.rst``
