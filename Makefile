@@ -186,8 +186,16 @@ $(CHAIN)/equiv.pass: $(CHAIN)/equiv.sum $(CHAIN)/final.odb
 
 equiv-chain: $(CHAIN)/equiv.pass
 
+# The SRAM's power view for sign-off: the kit's Liberty without internal or
+# leakage power, since the limits count each SRAM at 2.5 mW
+SRAM_POWER_VIEW := $(BUILD)/views/fakeram_256x64_power.lib
+
+$(SRAM_POWER_VIEW): flow/power/sram_power_view.py $(KIT_LIB)/fakeram_256x64.lib
+	mkdir -p $(@D)
+	$(PYTHON) flow/power/sram_power_view.py $(KIT_LIB)/fakeram_256x64.lib $@
+
 # Sign-off's early checks of the constraints and taps on the placed layout
-early-chain: $(CHAIN)/place.odb
+early-chain: $(CHAIN)/place.odb $(SRAM_POWER_VIEW)
 	@test -f signoff/bsc_chain.toml || { echo "early-chain: signoff/bsc_chain.toml is missing"; exit 1; }
 	signoff run signoff/bsc_chain.toml --early $(CHAIN)/place.def
 
@@ -196,7 +204,7 @@ early-chain: $(CHAIN)/place.odb
 # where memory is short.
 SIGNOFF_JOBS ?= 8
 
-signoff-chain: $(CHAIN)/final.gds
+signoff-chain: $(CHAIN)/final.gds $(SRAM_POWER_VIEW)
 	@test -f signoff/bsc_chain.toml || { echo "signoff-chain: signoff/bsc_chain.toml is missing"; exit 1; }
 	mkdir -p $(BUILD)/signoff
 	time signoff run signoff/bsc_chain.toml --out $(BUILD)/signoff/bsc_chain -j $(SIGNOFF_JOBS) 2>&1 \
@@ -227,14 +235,14 @@ CI_OUT := $(BUILD)/signoff/ci
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
-bench-ci:
+bench-ci: $(SRAM_POWER_VIEW)
 	signoff run signoff/bsc.toml --only lock,design,bench --out $(CI_OUT)/bsc_bench -j $(THREADS)
 	signoff run signoff/bsc_chain.toml --only lock,design,bench --out $(CI_OUT)/bsc_chain_bench -j $(THREADS)
 
-mutants-ci:
+mutants-ci: $(SRAM_POWER_VIEW)
 	signoff run signoff/bsc.toml --only mutants --out $(CI_OUT)/bsc_mutants -j $(THREADS)
 
-early-ci: $(CHAIN)/place.odb $(TOP)/place.odb
+early-ci: $(CHAIN)/place.odb $(TOP)/place.odb $(SRAM_POWER_VIEW)
 	signoff run signoff/bsc_chain.toml --early $(CHAIN)/place.def --out $(CI_OUT)/bsc_chain_early -j $(THREADS)
 	signoff run signoff/bsc.toml --early $(TOP)/place.def --out $(CI_OUT)/bsc_early -j $(THREADS)
 
@@ -244,7 +252,7 @@ ci: model-test bench-ci mutants-ci $(CI_TARGETS) early-ci
 # one after the other (the partition first, since the top's levels check reads
 # its report), then the project's own scripts. A failing step stops it.
 .PHONY: signoff-top
-signoff-top: $(TOP)/final.gds signoff-chain
+signoff-top: $(TOP)/final.gds signoff-chain $(SRAM_POWER_VIEW)
 	mkdir -p $(BUILD)/signoff
 	time signoff run signoff/bsc.toml --out $(BUILD)/signoff/bsc -j $(SIGNOFF_JOBS) 2>&1 \
 	    | tee $(BUILD)/signoff/bsc.log

@@ -9,6 +9,9 @@ gds = "build/bsc_chain/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
+# Run-time copy without internal and leakage power, so that each SRAM counts
+# exactly the 2.5 mW of the limits
+lib = "build/views/fakeram_256x64_power.lib"
 
 [[mode]]
 name = "func"
