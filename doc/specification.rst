@@ -786,6 +786,13 @@ and M6 straps, with its supply pins on M6, and its M5 straps cross the SRAMs'
 M4 supply pins. The spine has M1 and M2 rails and M5 and M6 straps like a
 partition.
 
+In the partition the M5 straps stand every 2.7 um and the M6 straps every
+5.4 um. The rails are only 18 nm wide and reach M5 through stacks of single
+cuts, so the distance between M5 straps sets most of the partition's drop.
+The first pitch of 5.4 um gave 0.75% at the hot spots over the logic, and
+halving it brought the drop to 0.22% for about 15% of the M5 tracks (run
+record *Partition IR drop: denser M5 straps*).
+
 The requirement is a static drop within 3% per rail at 1.25 times the power
 of the virus workload. Static drop is linear in current, so this is 2.4% at
 the virus power. The drops of the two levels add, so the 2.4% is split:
