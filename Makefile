@@ -223,6 +223,7 @@ CI_TARGETS := ci-chain
 -include flow/top.mk
 -include flow/verify.mk
 -include flow/power.mk
+-include flow/reports.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration: the model's tests, the sign-off command's design,

@@ -1,0 +1,101 @@
+# The project's own reports on the routed levels: flat timing across the
+# hierarchy, the Vt mix over the whole block and the layout figures. They read
+# the databases as they stand and never rebuild them.
+
+REPORTS := $(BUILD)/reports
+REPORT_TOP ?= $(TOP)
+REPORT_CHAIN ?= $(CHAIN)
+REPORT_THREADS := 2
+CHAIN_COPIES := 8
+
+.PHONY: flat-timing flat-timing-bad vt-mix vt-mix-bad layout-report layout-report-bad
+
+# Flat timing
+FLAT_TIMING = $(PYTHON) flow/reports/flat_timing.py --run "$(LAYOUT_RUN)" --lefs $(LEFS) \
+    --libs-slow $(LIBS_SS) --libs-fast $(LIBS_FF) \
+    --mode func=constraints/bsc_func.sdc shift=constraints/bsc_shift.sdc --copies $(CHAIN_COPIES) \
+    --chain-def $(REPORT_CHAIN)/final.def --chain-report $(BUILD)/signoff/bsc_chain/report.json
+
+flat-timing: private THREADS := $(REPORT_THREADS)
+flat-timing:
+	mkdir -p $(REPORTS)
+	$(FLAT_TIMING) --top-netlist $(REPORT_TOP)/final.v --chain-netlist $(REPORT_CHAIN)/final.v \
+	    --top-spef $(REPORT_TOP)/final.spef --chain-spef $(REPORT_CHAIN)/final.spef \
+	    --out $(REPORTS)/flat --table $(REPORTS)/flat_timing.txt
+
+# The same run must fail on a top netlist that lost a partition, and on a
+# setup uncertainty that no path meets together with a pin that does not exist
+FLAT_BAD := $(REPORTS)/bad
+
+flat-timing-bad: private THREADS := $(REPORT_THREADS)
+flat-timing-bad:
+	mkdir -p $(FLAT_BAD)
+	sed '/^ *bsc_chain u_chain5 (/,/);$$/d' $(REPORT_TOP)/final.v > $(FLAT_BAD)/bsc_no_chain5.v
+	printf '%s\n' 'set_clock_uncertainty -setup 950 [get_clocks clk]' \
+	    'set_false_path -to [get_pins u_nowhere/D]' > $(FLAT_BAD)/violating.sdc
+	status=0; $(FLAT_TIMING) --top-netlist $(FLAT_BAD)/bsc_no_chain5.v --chain-netlist $(REPORT_CHAIN)/final.v \
+	    --top-spef $(REPORT_TOP)/final.spef --chain-spef $(REPORT_CHAIN)/final.spef \
+	    --extra-sdc $(FLAT_BAD)/violating.sdc --corners slow \
+	    --out $(FLAT_BAD)/flat --table $(FLAT_BAD)/flat_timing.txt > $(FLAT_BAD)/flat_timing.log || status=$$?; \
+	cat $(FLAT_BAD)/flat_timing.log; \
+	if [ $$status -ne 1 ]; then echo "flat-timing-bad: expected exit 1, got $$status"; exit 1; fi; \
+	for expected in "7 partitions linked, not 8" "constraints: [WARNING" "setup WNS -"; do \
+	    grep "^FAIL" $(FLAT_BAD)/flat_timing.log | grep -qF -- "$$expected" \
+	        || { echo "flat-timing-bad: missing: $$expected"; exit 1; }; \
+	done; \
+	echo "flat-timing-bad: the run failed as expected"
+
+# Vt mix of each level and of the whole block
+VT_MIX = $(PYTHON) flow/reports/vt_mix.py --copies $(CHAIN_COPIES)
+
+vt-mix:
+	mkdir -p $(REPORTS)
+	$(VT_MIX) --top $(REPORT_TOP)/final.v --chain $(REPORT_CHAIN)/final.v --table $(REPORTS)/vt_mix.txt
+
+# The same report must fail on a partition whose LVT cells all became SLVT
+vt-mix-bad:
+	mkdir -p $(FLAT_BAD)
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(REPORT_CHAIN)/final.v > $(FLAT_BAD)/bsc_chain_slvt.v
+	status=0; $(VT_MIX) --top $(REPORT_TOP)/final.v --chain $(FLAT_BAD)/bsc_chain_slvt.v \
+	    --table $(FLAT_BAD)/vt_mix.txt > $(FLAT_BAD)/vt_mix.log || status=$$?; \
+	cat $(FLAT_BAD)/vt_mix.log; \
+	if [ $$status -ne 1 ]; then echo "vt-mix-bad: expected exit 1, got $$status"; exit 1; fi; \
+	grep -q "^FAIL SLVT bsc_chain" $(FLAT_BAD)/vt_mix.log || { echo "vt-mix-bad: missing: FAIL SLVT bsc_chain"; exit 1; }; \
+	echo "vt-mix-bad: the report failed as expected"
+
+# Utilization at each stage, clock latency and clock-pin slew at both levels
+LAYOUT_REPORT = $(PYTHON) flow/reports/layout_report.py --run "$(LAYOUT_RUN)" \
+    --libs-slow $(LIBS_SS) --libs-fast $(LIBS_FF) \
+    --top-libs-slow $(CHAIN_ABSTRACT)/bsc_chain_slow.lib --top-libs-fast $(CHAIN_ABSTRACT)/bsc_chain_fast.lib
+LAYOUT_REPORT_SDC := constraints/bsc.sdc constraints/bsc_chain.sdc constraints/bsc_func.sdc \
+    constraints/bsc_shift.sdc constraints/bsc_chain_func.sdc constraints/bsc_chain_shift.sdc \
+    constraints/bsc_chain_views.sdc
+
+layout-report: private THREADS := $(REPORT_THREADS)
+layout-report:
+	mkdir -p $(REPORTS)
+	grep -n "set_max_transition" $(LAYOUT_REPORT_SDC) || echo "layout-report: no set_max_transition in the constraints"
+	$(LAYOUT_REPORT) --level bsc_chain $(REPORT_CHAIN) constraints/bsc_chain_func.sdc \
+	    --level bsc $(REPORT_TOP) constraints/bsc_func.sdc --sdc-files $(LAYOUT_REPORT_SDC) \
+	    --out $(REPORTS)/layout --table $(REPORTS)/layout_report.txt
+
+# The same report must fail on a partition SPEF cut off after its header
+# and on constraints that set a clock-path slew limit
+layout-report-bad: private THREADS := $(REPORT_THREADS)
+layout-report-bad:
+	mkdir -p $(FLAT_BAD)/chain
+	ln -sfn $(abspath $(REPORT_CHAIN))/floorplan.odb $(FLAT_BAD)/chain/floorplan.odb
+	ln -sfn $(abspath $(REPORT_CHAIN))/place.odb $(FLAT_BAD)/chain/place.odb
+	ln -sfn $(abspath $(REPORT_CHAIN))/final.odb $(FLAT_BAD)/chain/final.odb
+	sed '/^\*NAME_MAP/,$$d' $(REPORT_CHAIN)/final.spef > $(FLAT_BAD)/chain/final.spef
+	printf '%s\n' 'set_max_transition -clock_path 40 [all_clocks]' > $(FLAT_BAD)/clock_slew.sdc
+	status=0; $(LAYOUT_REPORT) --level bsc_chain $(FLAT_BAD)/chain constraints/bsc_chain_func.sdc \
+	    --level bsc $(REPORT_TOP) constraints/bsc_func.sdc --sdc-files $(LAYOUT_REPORT_SDC) $(FLAT_BAD)/clock_slew.sdc \
+	    --out $(FLAT_BAD)/layout --table $(FLAT_BAD)/layout_report.txt > $(FLAT_BAD)/layout_report.log || status=$$?; \
+	cat $(FLAT_BAD)/layout_report.log; \
+	if [ $$status -ne 1 ]; then echo "layout-report-bad: expected exit 1, got $$status"; exit 1; fi; \
+	for expected in "clock_bsc_chain_slow: the session ended with 1" "clock-path slew limit"; do \
+	    grep "^FAIL" $(FLAT_BAD)/layout_report.log | grep -qF -- "$$expected" \
+	        || { echo "layout-report-bad: missing: $$expected"; exit 1; }; \
+	done; \
+	echo "layout-report-bad: the report failed as expected"
