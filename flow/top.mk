@@ -95,7 +95,7 @@ $(TOP_NETLIST): $(TOP)/synth.sum $(CHAIN_VIEWS)
 	    | tee $(TOP)/synth/synth.log
 
 # Floorplan: die, partitions, pins, taps and grid
-$(TOP)/floorplan.sum: FORCE $(TOP_NETLIST)
+$(TOP)/floorplan.sum: FORCE $(TOP_NETLIST) $(CHAIN_VIEWS)
 	@$(call checksum,$@,$(TOP_NETLIST) $(TOP_SDC) $(CHAIN_VIEWS) $(TOP_FLOORPLAN_SCRIPTS) tools/tools.mk)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sum $(TOP_NETLIST) $(CHAIN_VIEWS)
@@ -103,7 +103,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.sum $(TOP_NETLIST) $(CHAIN_VIEWS)
 	$(TOP_CHECK) --def $(TOP)/floorplan.def --stage floorplan | tee $(TOP)/floorplan_check.txt
 
 # Placement of the spine, with the bump sources for the IR run
-$(TOP)/place.sum: FORCE $(TOP)/floorplan.odb
+$(TOP)/place.sum: FORCE $(TOP)/floorplan.odb $(CHAIN_VIEWS)
 	@$(call checksum,$@,$(TOP)/floorplan.odb $(TOP_SDC) $(CHAIN_VIEWS) $(TOP_PLACE_SCRIPTS) tools/tools.mk)
 
 $(TOP)/place.odb: $(TOP)/place.sum $(TOP)/floorplan.odb
@@ -116,21 +116,21 @@ $(TOP)/place.odb: $(TOP)/place.sum $(TOP)/floorplan.odb
 
 # Clock trees at the slow and fast corners, with the partition clock pins
 # reached early by the partition's own insertion delay
-$(TOP)/cts.sum: FORCE $(TOP)/place.odb
+$(TOP)/cts.sum: FORCE $(TOP)/place.odb $(CHAIN_CORNER_VIEWS)
 	@$(call checksum,$@,$(TOP)/place.odb $(TOP_SDC) $(CHAIN_CORNER_VIEWS) $(TOP_CTS_SCRIPTS) tools/tools.mk)
 
 $(TOP)/cts.odb: $(TOP)/cts.sum $(TOP)/place.odb $(CHAIN_CORNER_VIEWS)
 	time $(TOP_LAYOUT_ENV) $(LAYOUT_RUN) flow/top/cts.tcl 2>&1 | tee $(TOP)/cts.log
 
 # Global routing with its repair, then detailed routing
-$(TOP)/global_route.sum: FORCE $(TOP)/cts.odb
+$(TOP)/global_route.sum: FORCE $(TOP)/cts.odb $(CHAIN_CORNER_VIEWS)
 	@$(call checksum,$@,$(TOP)/cts.odb $(TOP_SDC) $(CHAIN_CORNER_VIEWS) $(TOP_GLOBAL_ROUTE_SCRIPTS) \
 	    tools/tools.mk)
 
 $(TOP)/global_route.odb: $(TOP)/global_route.sum $(TOP)/cts.odb
 	time $(TOP_LAYOUT_ENV) $(LAYOUT_RUN) flow/top/global_route.tcl 2>&1 | tee $(TOP)/global_route.log
 
-$(TOP)/route.sum: FORCE $(TOP)/global_route.odb
+$(TOP)/route.sum: FORCE $(TOP)/global_route.odb $(CHAIN_CORNER_VIEWS)
 	@$(call checksum,$@,$(TOP)/global_route.odb $(TOP_SDC) $(CHAIN_CORNER_VIEWS) $(TOP_ROUTE_SCRIPTS) \
 	    tools/tools.mk)
 
@@ -139,7 +139,7 @@ $(TOP)/route.odb: $(TOP)/route.sum $(TOP)/global_route.odb
 
 # ECO on the routed database, which takes hold buffers off the paths that
 # still miss setup at the slow corner
-$(TOP)/eco.sum: FORCE $(TOP)/route.odb
+$(TOP)/eco.sum: FORCE $(TOP)/route.odb $(CHAIN_CORNER_VIEWS)
 	@$(call checksum,$@,$(TOP)/route.odb $(TOP_SDC) $(CHAIN_CORNER_VIEWS) $(TOP_ECO_SCRIPTS) tools/tools.mk)
 
 $(TOP)/eco.odb: $(TOP)/eco.sum $(TOP)/route.odb
@@ -151,7 +151,7 @@ $(TOP)/eco.odb: $(TOP)/eco.sum $(TOP)/route.odb
 # outputs are moved up beside the other stages.
 TOP_FINISH_DIR := $(TOP)/eco_finish
 
-$(TOP)/finish.sum: FORCE $(TOP)/eco.odb
+$(TOP)/finish.sum: FORCE $(TOP)/eco.odb $(CHAIN_CORNER_VIEWS)
 	@$(call checksum,$@,$(TOP)/eco.odb $(TOP_SDC) $(CHAIN_CORNER_VIEWS) $(TOP_FINISH_SCRIPTS) tools/tools.mk)
 
 $(TOP)/final.odb: $(TOP)/finish.sum $(TOP)/eco.odb
