@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. Only faults
 that could be shown with a failing case were kept. Rows R1 to R14 come from
 the first review. Rows S1 to S5 come from a second review of the fixed plan,
-which looked again at the solver's fit, the layer commit and the resets. Row T1
-is a weakness that the testbench found later. Each
+which looked again at the solver's fit, the layer commit and the resets. Rows T1
+and T2 are weaknesses that testbench work found later. Each
 fix is now part of the specification (*Bolsena-BSC specification*) or of
 *Bolsena-BSC interface*.
 
@@ -204,3 +204,12 @@ covers the row. *Bolsena-BSC verification plan* describes both.
        of the next symbol.
      - ``+test=reset_crossing`` takes a core reset between register resets
        and so does not show it; no run holds the port on purpose
+   * - T2
+     - minor
+     - Found while testing: the interface names the counters and LAST_PASS
+       as copies of the core, but the register file added up the events
+       that the core reports and kept them through a core reset alone.
+     - The register file clears its counters, LAST_PASS and its copy of
+       STATUS.solver_busy while the core is in reset.
+     - ``+test=overrun`` ends with a core reset alone after its overruns
+       and reads every counter back as zero

@@ -318,7 +318,8 @@ register file is their master copy and returns what software wrote.
 
 Counters, LAST_PASS, RAMP and STATUS.solver_busy are copied from the core
 every few ``reg_clk`` cycles, so a read can be up to 16 ``reg_clk`` cycles
-old. STATUS.commit_pending, STATUS.resend_busy and the sticky bits are kept
+old. They read zero while the core is in reset and count again from zero
+after it. STATUS.commit_pending, STATUS.resend_busy and the sticky bits are kept
 in the register file and are current. Counters wrap. A chain that cannot be
 fitted (fewer than two used subbands on carrier 0, or none on carrier 1)
 counts as rejected in REJECT_COUNT and LAST_PASS.

@@ -506,6 +506,14 @@ module bsc_regfile
       overrun_count_q <= '0;
       last_accepted_q <= '0;
       last_rejected_q <= '0;
+    end else if (core_down) begin
+      solver_busy_q <= 1'b0;
+      pass_count_q <= '0;
+      commit_count_q <= '0;
+      reject_count_q <= '0;
+      overrun_count_q <= '0;
+      last_accepted_q <= '0;
+      last_rejected_q <= '0;
     end else if (status_update) begin
       solver_busy_q <= status_solver_busy;
       pass_count_q <= pass_count_q + 16'(status_passes);

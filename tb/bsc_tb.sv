@@ -56,6 +56,33 @@ module bsc_tb;
     .scan_out      (scan_out)
   );
 
+  // Second partition, clocked only while the partition test drives it
+  logic part_clk;
+  logic [63:0] part_rdata;
+  logic [3:0] part_scan_out;
+
+  assign part_clk = port_if.clk & port_if.part_clock_on;
+
+  bsc_chain partition (
+    .clk        (part_clk),
+    .rst_n      (port_if.part_rst_n),
+    .in_valid   (port_if.part_valid),
+    .in_data    (port_if.part_data),
+    .in_symbol  (port_if.part_symbol),
+    .in_carrier (port_if.part_carrier),
+    .out_data   (port_if.part_out),
+    .sol_sel    (1'b1),
+    .sol_req    (port_if.part_req),
+    .sol_write  (1'b1),
+    .sol_addr   (port_if.part_addr),
+    .sol_wdata  (port_if.part_wdata),
+    .sol_rdata  (part_rdata),
+    .scan_en    (1'b0),
+    .scan_mode  (1'b0),
+    .scan_in    (4'b0000),
+    .scan_out   (part_scan_out)
+  );
+
   Tests bench;
   bit clocks_on = 1'b0;
 
@@ -164,6 +191,15 @@ module bsc_tb;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;
+    port_if.part_clock_on = 1'b0;
+    port_if.part_rst_n = 1'b0;
+    port_if.part_valid = 1'b0;
+    port_if.part_data = '0;
+    port_if.part_symbol = '0;
+    port_if.part_carrier = 1'b0;
+    port_if.part_req = 1'b0;
+    port_if.part_addr = '0;
+    port_if.part_wdata = '0;
     bench = new(port_if);
     clocks_on = 1'b1;
     bench.run();

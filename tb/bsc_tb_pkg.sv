@@ -42,6 +42,13 @@ package bsc_tb_pkg;
   localparam int LATENCY = 13;
   localparam int LATENCY_LIMIT = 15;
 
+  // Partition: edges from the input register to out_data, and from a flip to the end of the copy
+  localparam int PARTITION_LATENCY = 7;
+  localparam int COPY_CYCLES = 16;
+
+  // Idle cycles after a full symbol that put the next boundary among the commit writes of a slow pass
+  localparam int COMMIT_GAP = 887;
+
   // A setting must reach the core within this many clk cycles of its access completing
   localparam int SETTLE_CYCLES = 200;
 
@@ -375,6 +382,7 @@ package bsc_tb_pkg;
     real profile_amplitude [8][CHAINS];
     real profile_phase [8][CHAINS];
     real profile_slope [8][CHAINS];
+    real profile_pair_twist [8][CHAINS];
     logic [191:0] case_pilots_a [0:2*PILOTS-1];
     logic [191:0] case_pilots_b [0:2*PILOTS-1];
     logic [75:0] solver_expected [0:2*CHAINS-1];
@@ -879,6 +887,11 @@ package bsc_tb_pkg;
           if (guard_twist && (bin < int'(model_occupied[11:0]) || bin > int'(model_occupied[27:16]))) begin
             theta = theta + 1.5707963267948966;
           end
+
+          // Even pilots turned by +/- the pair twist in turn, so the subband sums keep their angle
+          if (pilot % 2 == 0) begin
+            theta = theta + ((pilot / 2) % 2 == 0 ? 1.0 : -1.0) * profile_pair_twist[item.profile][chain];
+          end
           scale = profile_amplitude[item.profile][chain] / 1.4142135623730951;
           word[24 * chain +: 12] = clip12(scale * (a * $cos(theta) - b * $sin(theta)));
           word[24 * chain + 12 +: 12] = clip12(scale * (a * $sin(theta) + b * $cos(theta)));
@@ -962,6 +975,7 @@ package bsc_tb_pkg;
       profile_amplitude[profile][chain] = amplitude;
       profile_phase[profile][chain] = phase;
       profile_slope[profile][chain] = slope;
+      profile_pair_twist[profile][chain] = 0.0;
     endfunction
 
     function void random_profile(int profile, real amplitude);

@@ -65,6 +65,15 @@ package bsc_tb_tests_pkg;
       for (int profile = 0; profile < 8; profile++) begin
         random_profile(profile, 2040.0);
       end
+
+      // Chain 6 of the second pilot symbol has its even pilots twisted by +/-0.35 rad in turn. Its sums and
+      // fit are clean but its residual is twice the threshold, so a snapshot word with a wrong even pilot
+      // lets it through.
+      profile_pair_twist[2][6] = 0.35;
+
+      // Chain 7 turns half a turn from the second to the third pilot symbol, so a sum of bank 0 that the
+      // third symbol overwrites during the second pass pulls that fit off its channel
+      set_profile(3, 7, profile_amplitude[2][7], profile_phase[2][7] + 0.5, profile_slope[2][7]);
       write_weights(random_weights(2, 32767));
       commit_weights(1'b0);
       settle();
@@ -86,6 +95,11 @@ package bsc_tb_tests_pkg;
       end
       finish_traffic();
       check_counters("virus end");
+
+      // Every bin is occupied, so each sum register of both banks takes part in a fit
+      for (int n = 0; n < 4; n++) begin
+        check_pass_ideal(first + n, n + 1, $sformatf("virus pass %0d", n + 1), n == 1 ? 8'hBF : 8'hFF);
+      end
     endtask
 
     // Random layer_ready, stalls and an idle FIFO, with the solver disabled for a pilot symbol
@@ -294,6 +308,108 @@ package bsc_tb_tests_pkg;
       reg_idle(STATUS_LAG);
       check_counters("registers end");
       check_settings("registers end");
+      test_partition_ramp();
+    endtask
+
+    // Partition driven at its own ports
+
+    // One edge of the partition: inputs change a quarter period after it, out_data is sampled there
+    task partition_edge(output logic [71:0] sample);
+      @(posedge vif.clk);
+      #(clk_period / 4.0);
+      sample = vif.part_out;
+    endtask
+
+    task partition_idle(int cycles);
+      logic [71:0] sample;
+      vif.part_valid = 1'b0;
+      vif.part_req = 1'b0;
+      repeat (cycles) partition_edge(sample);
+    endtask
+
+    task partition_write(logic [9:0] address, logic [31:0] data);
+      logic [71:0] sample;
+      vif.part_valid = 1'b0;
+      vif.part_req = 1'b1;
+      vif.part_addr = address;
+      vif.part_wdata = data;
+      partition_edge(sample);
+      vif.part_req = 1'b0;
+    endtask
+
+    // Expected out_data with both layer weights at 1.0
+    function logic [71:0] partition_expected(logic [23:0] data, bit carrier, int k, logic [71:0] ramp);
+      logic [23:0] phi;
+      logic [63:0] rotated;
+      logic [63:0] product;
+      phi = Reference::ramp_phase(carrier ? ramp[47:24] : ramp[71:48], ramp[23:0], k);
+      rotated = Reference::rotate(data[11:0], data[23:12], phi);
+      product = Reference::layer_product(int'($signed(rotated[63:32])), int'($signed(rotated[31:0])), WEIGHT_ONE);
+      return {2{product[17:0], product[49:32]}};
+    endfunction
+
+    // One symbol of 12 subcarriers per carrier, alternating, then the pipeline drains
+    task partition_symbol(logic [3:0] tag, logic [71:0] ramp, string what);
+      logic [71:0] sample;
+      logic [71:0] expected [$];
+      logic [23:0] data;
+      int sent;
+      sent = 0;
+      for (int n = 0; n < 24 + PARTITION_LATENCY; n++) begin
+        if (n < 24) begin
+          data = {12'(random_range(2, -1800, 1800)), 12'(random_range(2, -1800, 1800))};
+          vif.part_valid = 1'b1;
+          vif.part_data = data;
+          vif.part_symbol = tag;
+          vif.part_carrier = n[0];
+          expected.push_back(partition_expected(data, n[0], n / 2, ramp));
+        end else begin
+          vif.part_valid = 1'b0;
+        end
+        partition_edge(sample);
+        if (n >= PARTITION_LATENCY) begin
+          if (sample !== expected[0]) begin
+            fail($sformatf("partition %s: out_data %018h, expected %018h (carrier %0d k %0d)", what, sample,
+                           expected[0], sent % 2, sent / 2));
+          end
+          void'(expected.pop_front());
+          sent++;
+        end
+      end
+    endtask
+
+    // Shadow, arm and copy of the ramp group, seen in out_data
+    task test_partition_ramp();
+      logic [71:0] ramp;
+      ramp = {24'h2A_1C3F, 24'hD4_0711, 24'h00_1E35};
+      @(negedge vif.clk);
+      vif.part_clock_on = 1'b1;
+      vif.part_rst_n = 1'b0;
+      partition_idle(10);
+      vif.part_rst_n = 1'b1;
+      partition_idle(2);
+      partition_symbol(4'd5, '0, "after reset");
+
+      // A ramp written to the shadow stays there through a flip of the layer group alone
+      partition_write(10'h000, {8'h00, ramp[71:48]});
+      partition_write(10'h001, {8'h00, ramp[47:24]});
+      partition_write(10'h002, {8'h00, ramp[23:0]});
+      partition_write(10'h009, 32'h0);
+      partition_idle(4);
+      partition_symbol(4'd6, '0, "after a layer flip");
+      partition_idle(COPY_CYCLES);
+      partition_write(10'h008, 32'h0);
+      partition_idle(4);
+      partition_symbol(4'd7, ramp, "after the ramp flip");
+
+      // The copy after the flip makes a second arm without writes keep the ramp
+      partition_idle(COPY_CYCLES);
+      partition_write(10'h008, 32'h0);
+      partition_idle(4);
+      partition_symbol(4'd8, ramp, "after an arm without writes");
+      partition_idle(4);
+      @(negedge vif.clk);
+      vif.part_clock_on = 1'b0;
     endtask
 
     // Solver decisions and ramps against the model's
@@ -331,7 +447,7 @@ package bsc_tb_tests_pkg;
 
     // A pass over noise-free channels must accept every chain. The ramps are held to the specification's
     // tolerances with some room added for the rounding of the 12-bit samples.
-    task check_pass_ideal(int pilot, int profile, string what);
+    task check_pass_ideal(int pilot, int profile, string what, logic [7:0] expected = 8'hFF);
       real phase;
       real slope;
       longint ideal [3];
@@ -342,8 +458,9 @@ package bsc_tb_tests_pkg;
         fail($sformatf("%s: the pass did not finish", what));
         return;
       end
-      if (pass_accepted[pilot] !== 8'hFF) begin
-        fail($sformatf("%s: accepted chains %08b, every chain fits its noise-free channel", what, pass_accepted[pilot]));
+      if (pass_accepted[pilot] !== expected) begin
+        fail($sformatf("%s: accepted chains %08b, expected %08b from the noise-free channels", what,
+                       pass_accepted[pilot], expected));
       end
       for (int chain = 0; chain < CHAINS; chain++) begin
         phase = profile_phase[profile][chain];
@@ -499,6 +616,36 @@ package bsc_tb_tests_pkg;
       wait_plan_done();
       wait_drained();
       wait_deferred();
+
+      // Boundary among the commit writes
+      // The next symbol starts after chain 0's shadow ramp is written but before the arm, so the pass is
+      // stopped and chain 0 must keep its ramp although its shadow already holds the new one. The gap was
+      // measured on the RTL, and the check below fails if the pass ever finishes first.
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        set_profile(6, chain, 900.0, 0.31 + 0.05 * chain, -0.0001 * (chain - 4));
+      end
+      plan_full(2, ORDER_ALTERNATE, DATA_TYPICAL, PILOTS_CHANNEL, 6);
+      plan_full(4, ORDER_ALTERNATE, DATA_TYPICAL, PILOTS_NONE, 0);
+      first = symbol_index + 1;
+      wait_plan_done();
+      wait_cycles(COMMIT_GAP);
+      plan_symbol(5, 300, 300, 1000, 1000, ORDER_ALTERNATE, DATA_TYPICAL, PILOTS_NONE, 0);
+      wait_plan_done();
+      wait_drained();
+      wait_deferred();
+      if (pass_state[first] != PASS_OVERRUN) begin
+        fail($sformatf("the pass over symbol %0d finished before the boundary %0d cycles after its data",
+                       first, COMMIT_GAP));
+      end
+      check_counters("after the stopped commit");
+
+      // A core reset alone clears the counters and LAST_PASS, which are copies of the core
+      if (expected_overrun_count == 0) begin
+        fail("no overrun counted before the core reset, so the counter check below proves nothing");
+      end
+      core_reset_pulse(0.5, 12, 0.5);
+      reg_idle(STATUS_LAG);
+      check_counters("counters after a core reset alone");
     endtask
 
     // rst_n alone in mid-traffic at several phases of the clock
@@ -679,6 +826,47 @@ package bsc_tb_tests_pkg;
         fail($sformatf("the pass with carrier 0 unsynchronized accepted chains %08b", pass_accepted[after + 1]));
       end
       check_counters("after the pass");
+
+      // The same with the carriers swapped
+      // Carrier 1 is sent first and both resets fall in carrier 0, so the partial symbol holds carrier 0
+      // only. Carrier 1 then captures nothing in the next pilot symbol, whose carrier 0 is a quarter turn
+      // off the old carrier 1 words, and every chain fails again. Both resets are pulsed so that the
+      // counters start again from zero, and tag 2 carries pilots after them.
+      plan_symbol(3, 0, SUBCARRIERS, 0, 0, ORDER_SEQUENTIAL, DATA_TYPICAL, PILOTS_CHANNEL, 5);
+      plan_symbol(3, SUBCARRIERS, 0, 0, 0, ORDER_SEQUENTIAL, DATA_TYPICAL, PILOTS_CHANNEL, 5);
+      plan_full(2, ORDER_ALTERNATE, DATA_TYPICAL, PILOTS_CHANNEL, 4);
+      plan_symbol(4, 100, 100, 1000, 1000, ORDER_ALTERNATE, DATA_TYPICAL, PILOTS_NONE, 4);
+      while (plan.size() > 3) begin
+        @(posedge vif.clk);
+      end
+      wait_cycles(900);
+      reg_resets_expected = 1'b1;
+      #(clk_period * random_real(3));
+      vif.rst_n = 1'b0;
+      vif.reg_rst_n = 1'b0;
+      model_core_reset_unknown = 1'b1;
+      fork
+        begin
+          #(8.0 * clk_period);
+          vif.rst_n = 1'b1;
+        end
+        begin
+          #(4.0 * reg_period);
+          vif.reg_rst_n = 1'b1;
+        end
+      join
+      after = symbol_index;
+      @(posedge vif.reg_clk);
+      reg_expect(ADDRESS_ID, BLOCK_ID, 32'hFFFF_FFFF, "first access after both resets");
+      reg_resets_expected = 1'b0;
+      finish_traffic();
+      if (pass_state[after] != PASS_NONE) begin
+        fail("bench expected a pass over the second partial symbol");
+      end
+      if (pass_state[after + 1] != PASS_DONE || pass_accepted[after + 1] != 0) begin
+        fail($sformatf("the pass with carrier 1 unsynchronized accepted chains %08b", pass_accepted[after + 1]));
+      end
+      check_counters("after the second reset");
     endtask
 
     // reg_rst_n alone while the core runs, in the crossing of a weight write
