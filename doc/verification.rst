@@ -208,7 +208,8 @@ Our own scripts
 
 These scripts cover targets of the specification that the sign-off command
 does not measure. Each must be seen to fail once on a bad input, which is
-kept under ``tests/cases/`` with a make target that expects the failure.
+kept under ``tests/cases/`` or made by a ``*-bad`` make target that expects
+the failure.
 
 .. list-table::
    :header-rows: 1
@@ -237,25 +238,38 @@ kept under ``tests/cases/`` with a make target that expects the failure.
        no control output unknown (``fft_ready``, ``layer_valid``,
        ``reg_ack`` and every partition's ``sol_rdata``).
      - a counter behind a clock gate without the reset in its enable (R4)
-   * - flat timing
+   * - flat timing (``make flat-timing``)
      - The top and the eight partitions timed together, each partition with
-       its own netlist and parasitics, in both modes at both corners.
-     - a partition netlist with a slow path across its port
-   * - power ratio
+       its own routed netlist and parasitics, in both modes at both corners;
+       fails on a negative slack, a partition that is not linked, a
+       constraint warning or more than 1% of nets without parasitics.
+     - a top netlist without ``u_chain5`` and a constraint file with a
+       950 ps setup uncertainty and a pin that does not exist
+   * - power ratio (``make power-estimate``, ``make power-routed``)
      - Standard-cell power of the virus at least 1.20 times that of the
-       sustained workload, on the synthesized netlist and on the routed one.
-     - two power reports with equal totals
-   * - threshold voltage mix
+       sustained workload, on the synthesized netlists and on the routed
+       ones.
+     - a missing run, and the same workload given twice
+   * - IR maps (``make ir-maps``)
+     - Static drop maps of both workloads at both levels, on the final
+       databases; reported against the levels' shares, not judged.
+     - a missing database and a missing power run
+   * - threshold voltage mix (``make vt-mix``)
      - SLVT cells at most 28% of instances at each level and over the block.
-     - a netlist mapped to SLVT alone
+     - a partition netlist with every LVT cell mapped to SLVT
+   * - layout report (``make layout-report``)
+     - Utilization at floorplan, placement and the end, clock latency and
+       skew at both levels, and the slew at every clock pin; fails where
+       the constraints set a clock-path slew limit that the layout breaks.
+     - a partition SPEF cut after its header, and a clock-path slew limit
    * - bump sources
      - The IR source points lie on the M9 straps of their own rail, under
        the footprints of that rail's bumps.
      - a source file with one rail's points on the other rail's strap
 
-The constraints set no slew limit on clock paths. If one is added, a script
-must measure the slew at every pin of the clock trees on the final layout,
-at each corner and mode, and fail where one is over.
+The constraints set no slew limit on clock paths, so the layout report
+gives the worst clock-pin slew at each corner for information. If a limit is
+added, the same report fails on every clock pin over it.
 
 Continuous integration
 ======================
