@@ -192,7 +192,7 @@ module bsc_tb;
     scan_mode = 1'b0;
     scan_in = '0;
     port_if.part_clock_on = 1'b0;
-    port_if.part_rst_n = 1'b0;
+    port_if.part_rst_n = 1'b1;
     port_if.part_valid = 1'b0;
     port_if.part_data = '0;
     port_if.part_symbol = '0;
