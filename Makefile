@@ -203,12 +203,20 @@ early-chain: $(CHAIN)/place.odb $(SRAM_POWER_VIEW)
 # the machine's memory, so only one should run at a time, with SIGNOFF_JOBS=4
 # where memory is short.
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_FLAGS=--record writes a run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 signoff-chain: $(CHAIN)/final.gds $(SRAM_POWER_VIEW)
 	@test -f signoff/bsc_chain.toml || { echo "signoff-chain: signoff/bsc_chain.toml is missing"; exit 1; }
 	mkdir -p $(BUILD)/signoff
-	time signoff run signoff/bsc_chain.toml --out $(BUILD)/signoff/bsc_chain -j $(SIGNOFF_JOBS) 2>&1 \
+	time signoff run signoff/bsc_chain.toml --out $(BUILD)/signoff/bsc_chain -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(BUILD)/signoff/bsc_chain.log
+
+# Rewrites the README's picture of the routed partition
+picture-chain: $(CHAIN)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=260.0 PICTURE_DEF=$(CHAIN)/final.def PICTURE_DIR=$(CHAIN)/pictures \
+	    PICTURE_NAME=final openroad -no_splash -exit flow/chain/picture.tcl
+	cp $(CHAIN)/pictures/final.png doc/pictures/bsc_chain_final.png
 
 # Rewrites the committed pin order from the synthesized ports
 pins-chain: $(CHAIN_NETLIST)
@@ -255,10 +263,10 @@ ci: model-test bench-ci mutants-ci $(CI_TARGETS) early-ci
 .PHONY: signoff-top
 signoff-top: $(TOP)/final.gds signoff-chain $(SRAM_POWER_VIEW)
 	mkdir -p $(BUILD)/signoff
-	time signoff run signoff/bsc.toml --out $(BUILD)/signoff/bsc -j $(SIGNOFF_JOBS) 2>&1 \
+	time signoff run signoff/bsc.toml --out $(BUILD)/signoff/bsc -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(BUILD)/signoff/bsc.log
 
-signoff: signoff-top scan-sim reset-sim power-estimate
+signoff: signoff-top scan-sim reset-sim power-estimate flat-timing vt-mix layout-report
 
 clean-chain:
 	rm -rf $(CHAIN)
