@@ -96,3 +96,225 @@ power-estimate-bad: $(POWER)/$(POWER_SUSTAINED)_power.log
 	    echo "power-estimate-bad: two equal reports passed"; exit 1; fi
 	@grep -F "power: the virus draws 1.000 times" $(POWER_BAD)/equal.log
 	@echo "power-estimate-bad: the estimate failed on each bad input as expected"
+
+# ---------------------------------------------------------------------------
+# Power of the routed block, from a gate-level run of the same two windows
+
+include tools/power_sim.mk
+
+POWER_ROUTED := $(POWER)/routed
+POWER_GATE := $(POWER)/gate
+POWER_GATE_SAIFS = $(foreach run,$(POWER_RUNS),$(POWER_GATE)/$(run).saif)
+POWER_GATE_THREADS := 2
+POWER_ROUTED_REPORTS = $(foreach run,$(POWER_RUNS),$(POWER_ROUTED)/$(run)_power.log)
+POWER_PARTITIONS := 8
+
+# The routed views are taken as they stand, named by their full path as above
+POWER_ROUTED_CHAIN_NETLIST = $(abspath $(CHAIN)/final.v)
+POWER_ROUTED_CHAIN_SPEF = $(abspath $(CHAIN)/final.spef)
+POWER_ROUTED_TOP_NETLIST = $(abspath $(TOP)/final.v)
+POWER_ROUTED_TOP_SPEF = $(abspath $(TOP)/final.spef)
+POWER_ROUTED_VIEWS = $(POWER_ROUTED_CHAIN_NETLIST) $(POWER_ROUTED_CHAIN_SPEF) $(POWER_ROUTED_TOP_NETLIST) \
+    $(POWER_ROUTED_TOP_SPEF)
+
+# The partition's sign-off report, for its own power figure
+POWER_SIGNOFF_REPORT = $(firstword $(wildcard $(BUILD)/signoff/chain_probe2/report.json \
+    $(BUILD)/signoff/bsc_chain/report.json))
+
+.PHONY: power-routed power-routed-bad
+.SECONDARY: $(POWER_GATE_SAIFS) $(POWER_ROUTED_REPORTS)
+
+power-routed:
+	$(MAKE) --no-print-directory -j 2 $(POWER_ROUTED_REPORTS)
+	$(PYTHON) flow/power/routed_summary.py --build $(POWER_ROUTED) --activity $(POWER_GATE) \
+	    --sustained $(POWER_SUSTAINED) --virus $(POWER_VIRUS) --min-share $(POWER_MIN_SHARE) --ratio $(POWER_RATIO) \
+	    --partitions $(POWER_PARTITIONS) --sram-cell fakeram_256x64 \
+	    $(if $(POWER_SIGNOFF_REPORT),--signoff $(POWER_SIGNOFF_REPORT)) \
+	    --json $(POWER_ROUTED)/summary.json | tee $(POWER_ROUTED)/summary.txt
+
+$(POWER_ROUTED_VIEWS):
+	@echo "power: $@ is missing, finish the layout of both levels first"
+	@exit 1
+
+# Gate-level run of the testbench on the routed netlists, with the kit's cell
+# models and without cell delays. One build serves both windows, and it is
+# redone only when the content of its inputs changes.
+POWER_GATE_MODELS := $(wildcard tb/models/*.sv)
+POWER_GATE_BENCH = $(if $(wildcard tb/bench.f),$(shell cat tb/bench.f))
+POWER_GATE_INPUTS = tb/bench.f $(filter-out $(filter-out %_pkg.sv,$(filter rtl/%,$(POWER_GATE_BENCH))),\
+    $(POWER_GATE_BENCH)) $(POWER_GATE_MODELS) \
+    tests/power/bsc_power_tb.sv $(POWER_ROUTED_CHAIN_NETLIST) $(POWER_ROUTED_TOP_NETLIST) \
+    flow/power/gate_bench.py flow/sim_netlist.py tools/power_sim.mk tools/tools.mk
+
+$(POWER_GATE)/inputs.sum: FORCE $(POWER_ROUTED_CHAIN_NETLIST) $(POWER_ROUTED_TOP_NETLIST)
+	@$(call checksum,$@,$(POWER_GATE_INPUTS))
+
+$(POWER_GATE)/obj/sim: private SIM_GATE_THREADS := $(POWER_GATE_THREADS)
+$(POWER_GATE)/obj/sim: $(POWER_GATE)/inputs.sum
+	rm -rf $(POWER_GATE)/obj
+	$(PYTHON) flow/power/gate_bench.py --bench tb/bench.f --models $(POWER_GATE_MODELS) \
+	    --wrapper tests/power/bsc_power_tb.sv --netlist $(POWER_ROUTED_CHAIN_NETLIST) \
+	    --netlist $(POWER_ROUTED_TOP_NETLIST) --kit $(KIT_DIR) --out $(POWER_GATE)
+	$(SIM_VERSION) > $(POWER_GATE)/sim_version.txt
+	$(subst @TOP@,bsc_power_tb,$(subst @DIR@,$(POWER_GATE)/obj,$(subst @FILES@,$(POWER_GATE)/bench.f,\
+	    $(SIM_GATE_BUILD)))) > $(POWER_GATE)/build.log 2>&1 || { tail -20 $(POWER_GATE)/build.log; \
+	    echo "power: the gate-level build failed"; exit 1; }
+
+# The simulator's SAIF is cut to the window and the raw one deleted. Tracing
+# every pin slows the run to about seven cycles a second, so the window is
+# cut to the first quarter of the symbol rather than take 20 minutes a run.
+POWER_GATE_CYCLES := 2048
+
+$(POWER_GATE_SAIFS): $(POWER_GATE)/%.saif: $(POWER_GATE)/obj/sim flow/power/gate_activity.py flow/power/activity.py
+	status=0; $(subst @DIR@,$(POWER_GATE)/obj,$(SIM_GATE_RUN)) +dump=$(POWER_GATE)/$*_raw.saif \
+	    +test=$(word 1,$(subst _s, ,$*)) +window_symbol=$(word 2,$(subst _s, ,$*)) \
+	    +window_cycles=$(POWER_GATE_CYCLES) > $(POWER_GATE)/$*_sim.log 2>&1 || status=$$?; \
+	    echo "simulator exit $$status" >> $(POWER_GATE)/$*_sim.log
+	@grep -q '^POWER WINDOW END' $(POWER_GATE)/$*_sim.log || { tail -5 $(POWER_GATE)/$*_sim.log; \
+	    echo "power: run $* ended before its window closed"; exit 1; }
+	$(PYTHON) flow/power/gate_activity.py --raw $(POWER_GATE)/$*_raw.saif --log $(POWER_GATE)/$*_sim.log \
+	    --netlist $(CHAIN_TOP)=$(POWER_ROUTED_CHAIN_NETLIST) --netlist $(TOP_NAME)=$(POWER_ROUTED_TOP_NETLIST) \
+	    --scope $(POWER_SCOPE) --saif $@ --summary $(POWER_GATE)/$*_activity.json
+	rm -f $(POWER_GATE)/$*_raw.saif
+
+# Power with the clock trees propagated and each partition's wires read once
+# per copy
+$(POWER_ROUTED_REPORTS): private THREADS := $(POWER_THREADS)
+$(POWER_ROUTED_REPORTS): $(POWER_ROUTED)/%_power.log: $(POWER_GATE)/%.saif flow/power/routed.tcl $(TOP_SDC) \
+    $(POWER_ROUTED_VIEWS)
+	mkdir -p $(@D)
+	LIBS="$(LIBS_TT)" CHAIN_NETLIST=$(POWER_ROUTED_CHAIN_NETLIST) CHAIN_SPEF=$(POWER_ROUTED_CHAIN_SPEF) \
+	    TOP_NETLIST=$(POWER_ROUTED_TOP_NETLIST) TOP_SPEF=$(POWER_ROUTED_TOP_SPEF) TOP=$(TOP_NAME) SDC=$(TOP_SDC) \
+	    PARTITIONS="$(foreach index,$(shell seq 0 $$(($(POWER_PARTITIONS) - 1))),u_chain$(index))" \
+	    SAIF=$< SCOPE=$(POWER_SCOPE) MIN_SHARE=$(POWER_MIN_SHARE) INPUT_ACTIVITY=$(POWER_INPUT_ACTIVITY) \
+	    SRAM_CELL=fakeram_256x64 INSTANCE_POWER=$(POWER_ROUTED)/$*_instances.txt \
+	    $(LAYOUT_RUN) flow/power/routed.tcl 2>&1 | grep -v '^\[WARNING STA-1212\]' | tee $@
+	@grep -q '^instance powers written ' $@ || { echo "power: no power report for $*"; exit 1; }
+
+# The routed power run must stop on a missing run, on two equal reports, on
+# activity read one level too high, and on a dump that leaves out the
+# partitions, so that too few pins are annotated
+POWER_ROUTED_BAD := $(POWER)/routed_bad
+
+power-routed-bad: $(POWER_ROUTED)/$(POWER_SUSTAINED)_power.log
+	@rm -rf $(POWER_ROUTED_BAD); mkdir -p $(POWER_ROUTED_BAD)/missing $(POWER_ROUTED_BAD)/scope \
+	    $(POWER_ROUTED_BAD)/partial
+	@if $(PYTHON) flow/power/routed_summary.py --build $(POWER_ROUTED_BAD)/missing --activity $(POWER_GATE) \
+	    --sustained $(POWER_SUSTAINED) --virus $(POWER_VIRUS) --min-share $(POWER_MIN_SHARE) --ratio $(POWER_RATIO) \
+	    --partitions $(POWER_PARTITIONS) --sram-cell fakeram_256x64 > $(POWER_ROUTED_BAD)/missing.log 2>&1; then \
+	    echo "power-routed-bad: a missing run passed"; exit 1; fi
+	@grep -F "so the run is missing" $(POWER_ROUTED_BAD)/missing.log
+	@if $(PYTHON) flow/power/routed_summary.py --build $(POWER_ROUTED) --activity $(POWER_GATE) \
+	    --sustained $(POWER_SUSTAINED) --virus $(POWER_SUSTAINED) --min-share $(POWER_MIN_SHARE) --ratio $(POWER_RATIO) \
+	    --partitions $(POWER_PARTITIONS) --sram-cell fakeram_256x64 > $(POWER_ROUTED_BAD)/equal.log 2>&1; then \
+	    echo "power-routed-bad: two equal reports passed"; exit 1; fi
+	@grep -F "power: the virus draws 1.000 times" $(POWER_ROUTED_BAD)/equal.log
+	@cp -p $(POWER_GATE)/$(POWER_SUSTAINED).saif $(POWER_ROUTED_BAD)/scope/
+	@if $(MAKE) --no-print-directory POWER_GATE=$(POWER_ROUTED_BAD)/scope POWER_ROUTED=$(POWER_ROUTED_BAD)/scope \
+	    POWER_SCOPE=bsc_power_tb/tb -o $(POWER_ROUTED_BAD)/scope/$(POWER_SUSTAINED).saif \
+	    $(POWER_ROUTED_BAD)/scope/$(POWER_SUSTAINED)_power.log \
+	    > $(POWER_ROUTED_BAD)/scope.log 2>&1; then \
+	    echo "power-routed-bad: activity read at the wrong scope passed"; exit 1; fi
+	@grep -E "^pins annotated|^power: the annotated share" $(POWER_ROUTED_BAD)/scope.log
+	@awk '/^    \(INSTANCE u_chain/ { skip = 1 } !skip { print } skip && /^    \)$$/ { skip = 0 }' \
+	    $(POWER_GATE)/$(POWER_SUSTAINED).saif > $(POWER_ROUTED_BAD)/partial/$(POWER_SUSTAINED).saif
+	@if $(MAKE) --no-print-directory POWER_GATE=$(POWER_ROUTED_BAD)/partial POWER_ROUTED=$(POWER_ROUTED_BAD)/partial \
+	    -o $(POWER_ROUTED_BAD)/partial/$(POWER_SUSTAINED).saif $(POWER_ROUTED_BAD)/partial/$(POWER_SUSTAINED)_power.log \
+	    > $(POWER_ROUTED_BAD)/partial.log 2>&1; then \
+	    echo "power-routed-bad: a dump without the partitions passed"; exit 1; fi
+	@grep -E "^pins annotated|^power: the annotated share" $(POWER_ROUTED_BAD)/partial.log
+	@echo "power-routed-bad: the routed power run failed on each bad input as expected"
+
+# ---------------------------------------------------------------------------
+# Static IR maps of both workloads at both levels
+
+IR := $(BUILD)/ir
+IR_LEVELS := chain top
+IR_RESULTS = $(foreach run,$(POWER_RUNS),$(foreach level,$(IR_LEVELS),$(IR)/$(run)_$(level).json))
+IR_THREADS := 2
+
+# Final databases as they stand, named by their full path as above
+IR_CHAIN_DB = $(abspath $(CHAIN)/final.odb)
+IR_TOP_DB = $(abspath $(TOP)/final.odb)
+IR_TOP_DEF = $(abspath $(TOP)/final.def)
+
+# Supply, the SRAM budget and the drop limits at virus power, from the
+# specification
+IR_SUPPLY := 0.7
+IR_SRAM_POWER := 2.5e-3
+IR_LIMIT_CHAIN := 0.004
+IR_LIMIT_TOP := 0.02
+
+# M8 and M9 carry no resistance in the kit's RC script. These are the kit's
+# extraction rules at each layer's minimum width of 0.040 um (kohm per um),
+# 0.338 and 0.356 ohm per square.
+IR_M8_RESISTANCE := 8.44656e-3
+IR_M9_RESISTANCE := 8.89465e-3
+
+IR_ENV = LIBS="$(LIBS_TT)" RC_SCRIPT=$(KIT_DIR)/setRC.tcl M8_RESISTANCE=$(IR_M8_RESISTANCE) \
+    M9_RESISTANCE=$(IR_M9_RESISTANCE) SUPPLY=$(IR_SUPPLY) PIN_LAYER=M6
+IR_INPUTS = $(PYTHON) flow/power/ir_inputs.py --sram-cell fakeram_256x64 --sram-power $(IR_SRAM_POWER) \
+    --supply $(IR_SUPPLY)
+
+.PHONY: ir-maps ir-maps-bad
+.SECONDARY: $(foreach run,$(POWER_RUNS),$(foreach level,$(IR_LEVELS),$(IR)/$(run)_$(level)_ir.log))
+
+ir-maps:
+	$(MAKE) --no-print-directory -j 2 $(IR_RESULTS)
+	$(PYTHON) flow/power/ir_summary.py --build $(IR) --runs $(POWER_RUNS) --virus $(POWER_VIRUS) \
+	    --limit chain=$(IR_LIMIT_CHAIN) --limit top=$(IR_LIMIT_TOP) --supply $(IR_SUPPLY) | tee $(IR)/summary.txt
+
+$(IR_CHAIN_DB) $(IR_TOP_DB) $(IR_TOP_DEF):
+	@echo "ir: $@ is missing, finish the layout of both levels first"
+	@exit 1
+
+# Bump sources on the M9 straps of the final top
+$(IR)/sources.toml: $(IR_TOP_DEF) flow/bumps.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/bumps.py --def $(IR_TOP_DEF) --sources $@ --table $(IR)/bumps.txt
+
+$(IR)/%_chain_ir.log: private THREADS := $(IR_THREADS)
+$(IR)/%_chain_ir.log: $(IR_CHAIN_DB) $(POWER_ROUTED)/%_power.log flow/power/ir.tcl flow/power/ir_inputs.py
+	mkdir -p $(@D)
+	$(IR_INPUTS) --instances $(POWER_ROUTED)/$*_instances.txt --level chain --out $(IR)/$*_chain > $@
+	$(IR_ENV) DB=$(IR_CHAIN_DB) LEVEL=chain INSTANCE_POWERS=$(IR)/$*_chain_powers.txt OUT=$(IR)/$*_chain \
+	    $(LAYOUT_RUN) flow/power/ir.tcl 2>&1 | tee -a $@
+	@grep -q '^ir analysis done' $@ || { echo "ir: the partition run of $* did not finish"; exit 1; }
+
+$(IR)/%_top_ir.log: private THREADS := $(IR_THREADS)
+$(IR)/%_top_ir.log: $(POWER_ROUTED)/%_power.log $(IR)/sources.toml flow/power/ir.tcl flow/power/ir_inputs.py \
+    $(IR_TOP_DB)
+	mkdir -p $(@D)
+	$(IR_INPUTS) --instances $(POWER_ROUTED)/$*_instances.txt --level top --sources $(IR)/sources.toml \
+	    --out $(IR)/$*_top > $@
+	$(IR_ENV) DB=$(IR_TOP_DB) LEVEL=top INSTANCE_POWERS=$(IR)/$*_top_powers.txt OUT=$(IR)/$*_top \
+	    $(LAYOUT_RUN) flow/power/ir.tcl 2>&1 | tee -a $@
+	@grep -q '^ir analysis done' $@ || { echo "ir: the top run of $* did not finish"; exit 1; }
+
+# Heat maps: the partition at 1.08 um a pixel drawn six times over, the top at
+# 1.08 um
+$(IR)/%_chain.json: $(IR)/%_chain_ir.log flow/power/ir_map.py
+	$(PYTHON) flow/power/ir_map.py --log $< --prefix $(IR)/$*_chain --supply $(IR_SUPPLY) \
+	    --pitch 1.08 --zoom 6 --json $@
+$(IR)/%_top.json: $(IR)/%_top_ir.log flow/power/ir_map.py
+	$(PYTHON) flow/power/ir_map.py --log $< --prefix $(IR)/$*_top --supply $(IR_SUPPLY) \
+	    --pitch 1.08 --json $@
+
+# The maps must stop on a missing database and on a missing power run
+IR_BAD := $(IR)/bad
+
+ir-maps-bad:
+	@rm -rf $(IR_BAD); mkdir -p $(IR_BAD)
+	@if $(MAKE) --no-print-directory IR=$(IR_BAD)/database IR_CHAIN_DB=$(abspath $(IR_BAD))/none/final.odb \
+	    $(IR_BAD)/database/$(POWER_VIRUS)_chain_ir.log > $(IR_BAD)/database.log 2>&1; then \
+	    echo "ir-maps-bad: a missing database passed"; exit 1; fi
+	@grep -F "final.odb is missing" $(IR_BAD)/database.log
+	@if $(IR_INPUTS) --instances $(IR_BAD)/none/$(POWER_VIRUS)_instances.txt --level chain \
+	    --out $(IR_BAD)/run > $(IR_BAD)/run.log 2>&1; then \
+	    echo "ir-maps-bad: a missing power run passed"; exit 1; fi
+	@grep -F "so the power run is missing" $(IR_BAD)/run.log
+	@if $(PYTHON) flow/power/ir_summary.py --build $(IR_BAD) --runs $(POWER_RUNS) --virus $(POWER_VIRUS) \
+	    --limit chain=$(IR_LIMIT_CHAIN) --supply $(IR_SUPPLY) > $(IR_BAD)/summary.log 2>&1; then \
+	    echo "ir-maps-bad: a missing IR run passed"; exit 1; fi
+	@grep -F "so the IR run is missing" $(IR_BAD)/summary.log
+	@echo "ir-maps-bad: the IR maps failed on each bad input as expected"

@@ -16,6 +16,7 @@ import netlist_ports  # noqa: E402
 STATE_PINS = [
     (re.compile(r"^DFF\w*HQN"), "QN", True),
     (re.compile(r"^DFF\w*HQ(?!N)"), "Q", False),
+    (re.compile(r"^SDFH\w*"), "QN", True),
     (re.compile(r"^ICG"), "GCLK", False),
 ]
 STATE_LIKE = re.compile(r"DFF|DHL|DLL|SDF|ICG|LATCH", re.IGNORECASE)
