@@ -235,7 +235,7 @@ CI_TARGETS := ci-chain
 
 # ---------------------------------------------------------------------------
 # Continuous integration: the model's tests, the sign-off command's design,
-# bench and mutant checks on the RTL, the partition flow with its checks and
+# bench, coverage and mutant checks on the RTL, the partition flow with its checks and
 # equivalence, and the early sign-off of both levels
 
 .PHONY: ci model-test bench-ci mutants-ci early-ci signoff clean-chain
@@ -245,8 +245,8 @@ model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
 bench-ci: $(SRAM_POWER_VIEW)
-	signoff run signoff/bsc.toml --only lock,design,bench --out $(CI_OUT)/bsc_bench -j $(THREADS)
-	signoff run signoff/bsc_chain.toml --only lock,design,bench --out $(CI_OUT)/bsc_chain_bench -j $(THREADS)
+	signoff run signoff/bsc.toml --only lock,design,bench,coverage --out $(CI_OUT)/bsc_bench -j $(THREADS)
+	signoff run signoff/bsc_chain.toml --only lock,design,bench,coverage --out $(CI_OUT)/bsc_chain_bench -j $(THREADS)
 
 mutants-ci: $(SRAM_POWER_VIEW)
 	signoff run signoff/bsc.toml --only mutants --out $(CI_OUT)/bsc_mutants -j $(THREADS)
