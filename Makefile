@@ -232,6 +232,7 @@ CI_TARGETS := ci-chain
 -include flow/verify.mk
 -include flow/power.mk
 -include flow/reports.mk
+-include flow/handoff.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration: the model's tests, the sign-off command's design,

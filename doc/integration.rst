@@ -2,7 +2,7 @@ Bolsena-BSC integration notes
 =============================
 
 Bolsena-BSC (``bsc``) is handed to chip integration as a hard block of
-728 x 200 um in ASAP7. It abuts the FFT and the equalizer on its north edge
+735.8 x 196.8 um in ASAP7. It abuts the FFT and the equalizer on its north edge
 and takes its register port and test pins on its west edge. The modem has
 two of them, each with its own ports, register port and test pins. Inside,
 the block holds a spine of top-level logic along the north edge and eight
@@ -29,13 +29,16 @@ committed to the repository.
    * - LEF
      - Outline, pins, routing obstructions and the supply pins on M9.
    * - Liberty
-     - Timing view of the block in ``func`` at the slow and the fast
-       corner, with the clock insertion delay of its trees.
+     - Timing view of the block at the slow, fast and typical corners,
+       with the clock insertion delay of its trees. The views are written
+       with the ``func`` clocks and with ``scan_en`` and ``scan_mode`` left
+       free, so the scan arcs stay in them.
    * - netlist
      - Verilog of the top and of the partition after routing, with the scan
        chains stitched.
    * - SPEF
-     - Parasitics of the top and of the partition at each corner.
+     - Parasitics of the top and of the partition, one extraction of each
+       with the kit's rules.
    * - SDC
      - The ``func`` and ``shift`` modes.
    * - pin order
@@ -49,6 +52,83 @@ committed to the repository.
 
 The kit's SRAM model is typical only, so every figure that rests on the SRAM
 timing is an estimate.
+
+Hand-off
+========
+
+``make handoff`` gathers the views and reports into ``build/handoff``. It
+first checks that every input exists, and where one is missing it names the
+make target that builds it and stops before anything is copied, so the folder
+never holds a partial set. The block's own LEF and Liberty views are
+rewritten on the way when their inputs have changed. Everything else,
+including the sign-off, power and IR runs, is taken as it stands.
+``MANIFEST.txt`` gives the commit, the number of files changed or added since
+that commit, and the SHA-256 of every file, so a copy can be checked with
+``grep -v '^#' MANIFEST.txt | sha256sum -c``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``bsc/bsc.gds``, ``bsc_chain/bsc_chain.gds``
+     - Layout of each level. The top's holds the eight partitions.
+   * - ``bsc/bsc.lef``, ``bsc_chain/bsc_chain.lef``
+     - Outline and pins of each level. Every occupied layer is blocked over
+       the whole outline.
+   * - ``bsc/bsc_slow.lib``, ``bsc_fast.lib``, ``bsc_typical.lib`` and the
+       same three for ``bsc_chain``
+     - Timing view of each level at each corner. Each corner is written in a
+       session with only that corner loaded, because with several corners
+       loaded the fast view takes the slow clock-to-output and hides hold
+       misses above it.
+   * - ``bsc/bsc.v``, ``bsc_chain/bsc_chain.v``
+     - Routed netlist without fillers. The top instantiates ``bsc_chain``
+       eight times.
+   * - ``bsc/bsc.spef``, ``bsc_chain/bsc_chain.spef``
+     - Parasitics of each level.
+   * - ``bsc/pin_order.txt``, ``bsc_chain/pin_order.txt``
+     - Pin order of each level.
+   * - ``bsc/signoff_report.json``, ``bsc_chain/signoff_report.json``
+     - Sign-off report of each level, with its verdict, timing and other
+       figures.
+   * - ``constraints/bsc_func.sdc``, ``bsc_shift.sdc``
+     - The ``func`` and ``shift`` modes of the top. Both source
+       ``constraints/bsc.sdc``, the flow's constraints.
+   * - ``constraints/bsc_chain_func.sdc``, ``bsc_chain_shift.sdc``
+     - The same modes of the partition, which source
+       ``constraints/bsc_chain.sdc``.
+   * - ``constraints/bsc_views.sdc``, ``bsc_chain_views.sdc``
+     - Constraints of the Liberty views, the flow's without the input
+       drivers.
+   * - ``ir/summary.txt`` and eight PNG maps
+     - Static drop of VDD and VSS at both levels for the sustained workload
+       (``workload_s4``) and the power virus (``virus_s4``), with each
+       worst drop against its limit.
+   * - ``power/summary.txt``
+     - Power of the routed block in both workloads.
+   * - ``reports/flat_timing.txt``
+     - Timing across the hierarchy in each mode at each corner.
+   * - ``reports/layout_report.txt``
+     - Utilization, clock latency and clock-pin slew of both levels.
+   * - ``reports/vt_mix.txt``
+     - Share of each Vt at each level and in the whole block.
+
+The constraints are read from the folder's root, because the mode files
+source the flow's constraints by their path under ``constraints``. Port
+delays are referred to the mean clock arrival at the registers through the
+sign-off command's SDC helper, so the files are read where that command is
+installed.
+
+The view writer drops every exception given with ``-to``. The views therefore
+keep the combinational arc from ``reg_rst_n`` to ``reg_ack``, at least
+450 ps in the slow view of ``make abstract-top``, which the block's own
+constraints exclude. The chip should set the same false path.
+
+A hand-off taken while a sign-off is running can leave out both sign-off
+reports with ``make handoff HANDOFF_WITHOUT_SIGNOFF=1``. The manifest then
+states that they are missing. ``make handoff-bad`` shows that the hand-off
+stops and copies nothing when the routed power summary is missing.
 
 Placing the block
 =================

@@ -606,6 +606,10 @@ The die is 728 x 200 um:
 - height: 162 um of partition plus 38 um of spine = 200 um, with the
   partitions' south edges on the die's south edge
 
+The built die is 735.8 x 196.8 um. The partition came out of its floorplan
+at 81.97 x 159.84 um, which makes the row 5 + 8 x 81.97 + 7 x 10 + 5 =
+735.8 um wide, and the spine was set at 36 um over a 1 um south margin.
+
 The top routes signals on M2 to M7 and keeps M8 and M9 for the supply.
 
 Top pins

@@ -1,0 +1,131 @@
+# Views of the whole block and the hand-off to chip integration
+
+# ---------------------------------------------------------------------------
+# Views of the whole block for the chip: the LEF and one Liberty view for
+# each corner, each written in a session of its own
+
+TOP_ABSTRACT := $(TOP)/abstract
+TOP_ABSTRACT_VIEWS := $(TOP_ABSTRACT)/$(TOP_NAME).lef $(foreach corner,slow fast typical,\
+    $(TOP_ABSTRACT)/$(TOP_NAME)_$(corner).lib)
+TOP_ABSTRACT_SCRIPTS := flow/top/abstract.tcl flow/chain/read_design.tcl constraints/bsc_views.sdc $(TOP_SDC) \
+    flow/handoff.mk
+
+# The final layout and the partition views are named by their full path and
+# only checked here, so that writing the views never reruns either layout
+TOP_ABSTRACT_INPUTS = $(abspath $(TOP)/final.odb $(TOP)/final.spef $(CHAIN_ABSTRACT)/bsc_chain.lef \
+    $(foreach corner,slow fast typical,$(CHAIN_ABSTRACT)/bsc_chain_$(corner).lib))
+
+.PHONY: abstract-top
+abstract-top: $(TOP_ABSTRACT_VIEWS)
+
+$(TOP)/abstract.sum: FORCE
+	@for input in $(TOP_ABSTRACT_INPUTS); do \
+	    test -f $$input || { echo "abstract-top: $$input is missing, run make finish-top and abstract-chain"; \
+	    exit 1; }; \
+	done
+	@$(call checksum,$@,$(TOP_ABSTRACT_INPUTS) $(TOP_ABSTRACT_SCRIPTS) tools/tools.mk)
+
+$(TOP_ABSTRACT_VIEWS): private THREADS := $(TOP_THREADS)
+
+$(TOP_ABSTRACT)/$(TOP_NAME).lef: $(TOP)/abstract.sum
+	mkdir -p $(@D)
+	time LEFS="$(LEFS) $(CHAIN_ABSTRACT)/bsc_chain.lef" LIBS="$(LIBS_SS) $(CHAIN_ABSTRACT)/bsc_chain_slow.lib" \
+	    OUT=$(TOP) VIEW=lef VIEW_FILE=$@ $(LAYOUT_RUN) flow/top/abstract.tcl 2>&1 | tee $(TOP_ABSTRACT)/lef.log
+
+$(TOP_ABSTRACT)/$(TOP_NAME)_%.lib: $(TOP)/abstract.sum
+	mkdir -p $(@D)
+	time LEFS="$(LEFS) $(CHAIN_ABSTRACT)/bsc_chain.lef" LIBS="$(VIEW_LIBS_$*) $(CHAIN_ABSTRACT)/bsc_chain_$*.lib" \
+	    SDC=constraints/bsc_views.sdc OUT=$(TOP) VIEW=$* VIEW_FILE=$@ $(LAYOUT_RUN) flow/top/abstract.tcl 2>&1 \
+	    | tee $(TOP_ABSTRACT)/$*.log
+
+# ---------------------------------------------------------------------------
+# Hand-off to chip integration
+# Every input is checked before anything is copied, and the set is gathered
+# in a folder of its own and moved in place at the end, so that a failed run
+# never leaves a partial hand-off. The layouts, sign-off, power and IR runs
+# and reports are taken as they stand, never rebuilt here.
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_TOP ?= $(TOP)
+HANDOFF_CHAIN ?= $(CHAIN)
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_IR ?= $(IR)
+HANDOFF_POWER ?= $(POWER_ROUTED)
+HANDOFF_REPORTS ?= $(REPORTS)
+HANDOFF_SDC := bsc.sdc bsc_func.sdc bsc_shift.sdc bsc_views.sdc bsc_chain.sdc bsc_chain_func.sdc \
+    bsc_chain_shift.sdc bsc_chain_views.sdc
+HANDOFF_IR_MAPS = $(foreach run,$(POWER_RUNS),$(foreach level,$(IR_LEVELS),$(foreach net,vdd vss,\
+    $(run)_$(level)_$(net).png)))
+
+# A hand-off taken while a sign-off runs can leave out both sign-off reports
+# with HANDOFF_WITHOUT_SIGNOFF=1, which the manifest then states
+HANDOFF_SIGNOFF_FILES = $(HANDOFF_SIGNOFF)/bsc/report.json:bsc/signoff_report.json:signoff-top \
+    $(HANDOFF_SIGNOFF)/bsc_chain/report.json:bsc_chain/signoff_report.json:signoff-chain
+
+# SOURCE:DESTINATION:TARGET, where TARGET is the make target that builds
+# SOURCE, or checkout for a committed file
+HANDOFF_FILES = \
+    $(HANDOFF_TOP)/final.gds:bsc/bsc.gds:gds-top \
+    $(HANDOFF_TOP)/final.v:bsc/bsc.v:finish-top \
+    $(HANDOFF_TOP)/final.spef:bsc/bsc.spef:finish-top \
+    $(foreach view,$(TOP_ABSTRACT_VIEWS),$(view):bsc/$(notdir $(view)):abstract-top) \
+    flow/top/pin_order.txt:bsc/pin_order.txt:checkout \
+    $(HANDOFF_CHAIN)/final.gds:bsc_chain/bsc_chain.gds:finish-chain \
+    $(HANDOFF_CHAIN)/final.v:bsc_chain/bsc_chain.v:finish-chain \
+    $(HANDOFF_CHAIN)/final.spef:bsc_chain/bsc_chain.spef:finish-chain \
+    $(foreach view,$(CHAIN_ABSTRACT_VIEWS),$(view):bsc_chain/$(notdir $(view)):abstract-chain) \
+    flow/chain/pin_order.txt:bsc_chain/pin_order.txt:checkout \
+    $(if $(HANDOFF_WITHOUT_SIGNOFF),,$(HANDOFF_SIGNOFF_FILES)) \
+    $(foreach sdc,$(HANDOFF_SDC),constraints/$(sdc):constraints/$(sdc):checkout) \
+    $(HANDOFF_IR)/summary.txt:ir/summary.txt:ir-maps \
+    $(foreach map,$(HANDOFF_IR_MAPS),$(HANDOFF_IR)/$(map):ir/$(map):ir-maps) \
+    $(HANDOFF_POWER)/summary.txt:power/summary.txt:power-routed \
+    $(HANDOFF_REPORTS)/flat_timing.txt:reports/flat_timing.txt:flat-timing \
+    $(HANDOFF_REPORTS)/layout_report.txt:reports/layout_report.txt:layout-report \
+    $(HANDOFF_REPORTS)/vt_mix.txt:reports/vt_mix.txt:vt-mix
+
+.PHONY: handoff handoff-bad
+
+handoff: $(TOP_ABSTRACT_VIEWS)
+	@missing=0; for entry in $(HANDOFF_FILES); do \
+	    IFS=: read -r source destination target <<< "$$entry"; \
+	    if [ ! -f "$$source" ]; then \
+	        missing=$$((missing + 1)); \
+	        if [ "$$target" = checkout ]; then echo "handoff: $$source is missing from the checkout"; \
+	        else echo "handoff: $$source is missing, run make $$target"; fi; \
+	    fi; \
+	done; \
+	if [ $$missing -ne 0 ]; then echo "handoff: $$missing inputs missing, nothing copied"; exit 1; fi
+	rm -rf $(HANDOFF).partial
+	@for entry in $(HANDOFF_FILES); do \
+	    IFS=: read -r source destination target <<< "$$entry"; \
+	    mkdir -p $(HANDOFF).partial/$$(dirname $$destination); \
+	    cp --preserve=timestamps $$source $(HANDOFF).partial/$$destination; \
+	done
+	@cd $(HANDOFF).partial; { \
+	    echo "# Bolsena-BSC hand-off, written by make handoff"; \
+	    echo "# commit $$(git -C $(CURDIR) rev-parse HEAD)"; \
+	    echo "# files changed or added since that commit: $$(git -C $(CURDIR) status --porcelain | wc -l)"; \
+	    $(if $(HANDOFF_WITHOUT_SIGNOFF),echo "# left out: the sign-off reports of both levels";) \
+	    echo "# check with: grep -v '^#' MANIFEST.txt | sha256sum -c"; \
+	    find . -type f ! -name MANIFEST.txt -printf '%P\n' | LC_ALL=C sort | xargs sha256sum; \
+	} > MANIFEST.txt
+	rm -rf $(HANDOFF)
+	mv $(HANDOFF).partial $(HANDOFF)
+	@echo "handoff: $$(grep -vc '^#' $(HANDOFF)/MANIFEST.txt) files in $(HANDOFF)"
+	$(if $(HANDOFF_WITHOUT_SIGNOFF),@echo "handoff: the sign-off reports of both levels are left out")
+
+# The hand-off must stop, and copy nothing, when an input is missing
+HANDOFF_BAD := $(BUILD)/handoff_bad
+
+handoff-bad:
+	@rm -rf $(HANDOFF_BAD) $(HANDOFF_BAD).partial
+	@status=0; $(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_BAD) HANDOFF_POWER=$(BUILD)/no_power_run \
+	    > $(HANDOFF_BAD).log 2>&1 || status=$$?; \
+	cat $(HANDOFF_BAD).log; \
+	if [ $$status -eq 0 ]; then echo "handoff-bad: a hand-off without the power summary passed"; exit 1; fi; \
+	grep -qF "handoff: $(BUILD)/no_power_run/summary.txt is missing, run make power-routed" $(HANDOFF_BAD).log \
+	    || { echo "handoff-bad: missing: the message naming power-routed"; exit 1; }; \
+	if [ -e $(HANDOFF_BAD) ] || [ -e $(HANDOFF_BAD).partial ]; then \
+	    echo "handoff-bad: files were copied"; exit 1; fi; \
+	echo "handoff-bad: the hand-off failed as expected"
