@@ -267,7 +267,7 @@ signoff-top: $(TOP)/final.gds signoff-chain $(SRAM_POWER_VIEW)
 	time signoff run signoff/bsc.toml --out $(BUILD)/signoff/bsc -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(BUILD)/signoff/bsc.log
 
-signoff: signoff-top scan-sim reset-sim power-estimate power-routed ir-maps flat-timing vt-mix layout-report
+signoff: signoff-top scan-sim reset-sim power-estimate power-routed ir-maps flat-timing vt-mix layout-report handoff
 
 clean-chain:
 	rm -rf $(CHAIN)
