@@ -260,7 +260,7 @@ the failure.
    * - layout report (``make layout-report``)
      - Utilization at floorplan, placement and the end, clock latency and
        skew at both levels, and the slew at every clock pin; fails where
-       the constraints set a clock-path slew limit that the layout breaks.
+       the constraints set a clock-path slew limit, which it does not judge.
      - a partition SPEF cut after its header, and a clock-path slew limit
    * - bump sources
      - The IR source points lie on the M9 straps of their own rail, under
@@ -269,7 +269,7 @@ the failure.
 
 The constraints set no slew limit on clock paths, so the layout report
 gives the worst clock-pin slew at each corner for information. If a limit is
-added, the same report fails on every clock pin over it.
+added, the report fails until it also checks every clock pin against it.
 
 Continuous integration
 ======================

@@ -2,9 +2,9 @@ Layout report of both levels
 ============================
 
 ``make layout-report`` read the floorplan, placement and final databases of
-``build/bsc_chain`` and ``build/bsc`` (the builds of 2026-12-25, 08:42 to
-08:48, from the working tree at commit 2d58f1e with the partition's M5 strap
-pitch of 2.7 um). The clock figures come from the final database with its
+``build/bsc_chain`` and ``build/bsc`` as built from commit 2d65372 (the
+partition's M5 straps at 2.7 um, the register file's counter fix), the
+layouts of both levels' whole sign-off runs. The clock figures come from the final database with its
 final SPEF and the func constraints of each level, one session for each level
 and corner. The top times each partition by its slow or fast Liberty view.
 
@@ -24,14 +24,14 @@ Utilization counts the cells without taps, fill and decap, plus the macros
      - 62.3%
    * - ``bsc``
      - 76.3%
-     - 76.5%
-     - 77.0%
+     - 76.6%
+     - 76.9%
 
 The partition starts at 56.9% against the specification's 53%. The core is
 sized for 53% from the synthesized netlist, and the scan flops swapped in at
 the same stage are larger, which most likely accounts for the difference.
 That was not measured separately. At the top, the partitions make up 104,819 of the 144,010 um2
-core, and the spine's own cells 5,084 to 6,002 um2.
+core, and the spine's own cells 5,091 to 5,994 um2.
 
 Clock latency is the late arrival of the rising edge at each sink, and skew
 is the spread of that latency without common-path credit (ps):
@@ -62,58 +62,59 @@ is the spread of that latency without common-path credit (ps):
      - 29.6
    * - ``bsc`` SS clk
      - 6,415 registers
-     - 297.9
-     - 519.0
-     - 508.3
-     - 221.1
-     - 56.2
+     - 342.6
+     - 550.4
+     - 543.6
+     - 207.8
+     - 58.9
    * - ``bsc`` SS clk
      - 8 partition pins
-     - 297.9
-     - 305.6
-     - 301.1
-     - 7.7
-     - 49.5
+     - 342.6
+     - 351.4
+     - 346.8
+     - 8.8
+     - 44.5
    * - ``bsc`` SS reg_clk
      - 1,290 registers
-     - 249.3
-     - 265.3
-     - 256.3
-     - 16.0
-     - 51.9
+     - 295.8
+     - 309.4
+     - 302.7
+     - 13.6
+     - 58.7
    * - ``bsc`` FF clk
      - 6,415 registers
-     - 186.7
-     - 321.2
-     - 311.7
-     - 134.5
-     - 36.4
+     - 207.3
+     - 336.9
+     - 329.7
+     - 129.6
+     - 34.9
    * - ``bsc`` FF clk
      - 8 partition pins
-     - 186.7
-     - 200.2
-     - 194.2
-     - 13.4
-     - 26.3
+     - 207.3
+     - 213.8
+     - 210.9
+     - 6.5
+     - 27.2
    * - ``bsc`` FF reg_clk
      - 1,290 registers
-     - 153.5
-     - 164.4
-     - 157.8
-     - 10.8
-     - 31.4
+     - 171.2
+     - 179.9
+     - 175.9
+     - 8.7
+     - 33.6
 
 The top delivers the partition clock pins early, so a partition's registers
 see the pin's latency plus the partition's own insertion delay. At SS that is
-301.1 + 220.4 = 521.5 ps against 508.3 ps at the top's registers (13.2 ps
-late), and at FF 194.2 + 127.3 = 321.5 ps against 311.7 ps (9.8 ps late).
+346.8 + 220.4 = 567.1 ps against 543.6 ps at the top's registers (23.5 ps
+late), and at FF 210.9 + 127.3 = 338.3 ps against 329.7 ps (8.6 ps late).
+Flat timing, which sees both, meets setup and hold with these offsets.
 
-The top's clk registers spread over 221 ps at SS because some of them sit as
-early as the partition pins (297.9 ps). Which registers these are was not
+The top's clk registers spread over 208 ps at SS because some of them sit as
+early as the partition pins (342.6 ps). Which registers these are was not
 looked into here, and the spread is not checked against any limit.
 
 No constraint file sets ``set_max_transition -clock_path``, so the clock-pin
-slews above are information only. The worst is 56.2 ps, at the top's clk
+slews above are information only. The worst is 58.9 ps, at the top's clk
 registers at SS.
 
 ``make layout-report-bad`` gives the partition a SPEF cut off after its header

@@ -142,3 +142,53 @@ records beside this table give the paths, causes and fixes.
      - see the record
      - ir, power, lvs, grid, routing, clocks, crossings, gatesim, coverage pass
      - ``top_signoff.rst``
+   * - partition M5 straps at 2.7 um, SRAMs at 2.5 mW
+     - ``bsc_chain``
+     - GDS, power, IR, timing and layout checks
+     - +35.4 (sign-off)
+     - 0
+     - +5.0 at FF (sign-off)
+     - 0
+     - 0 router markers; deck clean
+     - 4,709 um2 cells, 62.3% utilization; IR 0.203% / 0.217%
+     - ``chain_ir.rst``
+   * - partition whole sign-off, third bench round
+     - ``bsc_chain``
+     - whole sign-off
+     - +35.4
+     - 0
+     - +5.0 at FF
+     - 0
+     - deck clean
+     - 26 checks pass; mutants 29/30 and 17/20; gatesim fails test=registers on the bench's own partition
+     - ``mutants_round3.rst``, ``signoff.csv``
+   * - top rebuilt on the new partition views, counter fix (T2)
+     - ``bsc``
+     - GDS
+     - +11.4 (flow)
+     - 0
+     - +5.9 at FF (flow)
+     - 0
+     - 0
+     - 6,002 um2 of spine cells, 77.0% of the core with the partitions
+     - ``layout_report.rst``
+   * - flat timing of the routed levels
+     - whole block
+     - routed netlists and SPEF
+     - +11.4 (func, SS)
+     - 0
+     - +5.2 at FF
+     - 
+     - 
+     - 0.13% of nets without parasitics, none with a load
+     - ``flat_timing.rst``
+   * - routed power, gate-level activity
+     - whole block
+     - routed netlists, TT
+     - 
+     -
+     -
+     -
+     -
+     - 75.61 mW and 99.95 mW standard-cell power, ratio 1.322; IR maps within both shares
+     - ``power_routed.rst``, ``ir_maps.rst``
