@@ -63,19 +63,40 @@ module bsc_tb;
 
   assign part_clk = port_if.clk & port_if.part_clock_on;
 
+  // Partition inputs, moved to the falling edge
+  // Class writes through the virtual interface did not always reach the gates ahead of the
+  // netlist's input registers in gate-level simulation, so module variables carry them.
+  logic part_valid;
+  logic [23:0] part_data;
+  logic [3:0] part_symbol;
+  logic part_carrier;
+  logic part_req;
+  logic [9:0] part_addr;
+  logic [31:0] part_wdata;
+
+  always @(negedge port_if.clk) begin
+    part_valid <= port_if.part_valid;
+    part_data <= port_if.part_data;
+    part_symbol <= port_if.part_symbol;
+    part_carrier <= port_if.part_carrier;
+    part_req <= port_if.part_req;
+    part_addr <= port_if.part_addr;
+    part_wdata <= port_if.part_wdata;
+  end
+
   bsc_chain partition (
     .clk        (part_clk),
     .rst_n      (port_if.part_rst_n),
-    .in_valid   (port_if.part_valid),
-    .in_data    (port_if.part_data),
-    .in_symbol  (port_if.part_symbol),
-    .in_carrier (port_if.part_carrier),
+    .in_valid   (part_valid),
+    .in_data    (part_data),
+    .in_symbol  (part_symbol),
+    .in_carrier (part_carrier),
     .out_data   (port_if.part_out),
     .sol_sel    (1'b1),
-    .sol_req    (port_if.part_req),
+    .sol_req    (part_req),
     .sol_write  (1'b1),
-    .sol_addr   (port_if.part_addr),
-    .sol_wdata  (port_if.part_wdata),
+    .sol_addr   (part_addr),
+    .sol_wdata  (part_wdata),
     .sol_rdata  (part_rdata),
     .scan_en    (1'b0),
     .scan_mode  (1'b0),
