@@ -295,7 +295,8 @@ Until then each miss stands in ``signoff/pending`` with its figure.
 Status
 ======
 
-When this plan was written the bench and the flow had not yet run on the
-complete RTL, so no figure is quoted here. Each result goes into the run
-table in ``runs/`` with the run that produced it, and each miss into the
-pending lists above.
+Both levels have routed databases and whole sign-off runs. The figures of
+each run stand in the run table in ``runs/`` and in the README's table of
+targets, and every open item in ``signoff/pending`` with its figure. The RTL
+froze once the partition's own mutant draw passed and the last fix from a
+testbench finding (review row T2) was in.
