@@ -1,4 +1,20 @@
 name,figure,value
+bsc,bench_commit_boundaries,2
+bsc,bench_latency_cycles,13
+bsc,bench_subcarriers_per_kcycle,1000
+bsc,cell_area_um2,5993.82
+bsc,core_area_um2,25588.6
+bsc,die_area_um2,144823
+bsc,excepted_endpoints,10466
+bsc,exceptions,8
+bsc,hold_slack_ns,0.006744
+bsc,max_delays_ns,0.9
+bsc,period_ns,0.9042
+bsc,power_mw,156.973
+bsc,setup_slack_ns,0.014053
+bsc,synth_cells,28315
+bsc,timed_endpoints,32334
+bsc,wire_length_um,458963
 bsc_chain,bench_commit_boundaries,2
 bsc_chain,bench_latency_cycles,13
 bsc_chain,bench_subcarriers_per_kcycle,1000
