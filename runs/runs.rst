@@ -192,3 +192,13 @@ records beside this table give the paths, causes and fixes.
      -
      - 75.61 mW and 99.95 mW standard-cell power, ratio 1.322; IR maps within both shares
      - ``power_routed.rst``, ``ir_maps.rst``
+   * - ``make signoff`` from a clean checkout
+     - both levels
+     - GDS, whole sign-off of both levels, own scripts
+     - +35.4 partition, +14.1 top
+     - 0
+     - +5.0 partition, +6.7 top at FF
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels; IR 0.217% and 1.450%; every script passes
+     - ``release.rst``, ``top_signoff.rst``
