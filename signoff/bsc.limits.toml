@@ -80,3 +80,7 @@ max = 15                       # FFT pins to layer outputs
 [[goal]]
 figure = "bench_commit_boundaries"
 max = 2                        # new weights by the second symbol boundary
+
+[[goal]]
+figure = "die_area_um2"
+max = 161000                   # eight partitions at their outline, 10 um channels, spine of at most 40 um
