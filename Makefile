@@ -64,6 +64,7 @@ FINISH_SCRIPTS := flow/chain/finish.tcl flow/chain/corners.tcl flow/chain/checks
 ABSTRACT_SCRIPTS := flow/chain/abstract.tcl flow/chain/read_design.tcl constraints/bsc_chain_views.sdc $(CHAIN_SDC)
 
 .PHONY: synth-chain floorplan-chain place-chain cts-chain route-chain finish-chain abstract-chain check-chain \
+    check-chain-final \
     check-chain-bad equiv-chain early-chain signoff-chain pins-chain ci-chain
 
 synth-chain: $(CHAIN_NETLIST)
@@ -160,13 +161,21 @@ $(CHAIN)/abstract/$(CHAIN_TOP)_%.lib: $(CHAIN)/abstract.sum $(CHAIN)/final.odb
 
 # Floorplan, pins, SRAMs, layers, scan flops and Vt share of the placed layout
 check-chain: $(CHAIN)/place.odb
-	$(PYTHON) flow/check_floorplan.py --def $(CHAIN)/place.def --plan $(CHAIN_PLAN).json \
+	$(PYTHON) flow/check_floorplan.py --def $(CHAIN)/place.def --floorplan-def $(CHAIN)/floorplan.def \
+	    --plan $(CHAIN_PLAN).json \
 	    --pin-order flow/chain/pin_order.txt --lef $(LEFS)
+
+# The same checks on the final layout, whose chains were stitched again after
+# the clock tree
+check-chain-final: $(CHAIN)/final.odb
+	$(PYTHON) flow/check_floorplan.py --def $(CHAIN)/final.def --floorplan-def $(CHAIN)/floorplan.def \
+	    --plan $(CHAIN_PLAN).json --pin-order flow/chain/pin_order.txt --lef $(LEFS)
 
 # The same check must fail on a layout that breaks each rule
 BAD_FLOORPLAN := tests/cases/bad_floorplan
 check-chain-bad:
-	@mkdir -p $(BUILD); status=0; $(PYTHON) flow/check_floorplan.py --def $(BAD_FLOORPLAN)/place.def --plan $(BAD_FLOORPLAN)/plan.json \
+	@mkdir -p $(BUILD); status=0; $(PYTHON) flow/check_floorplan.py --def $(BAD_FLOORPLAN)/place.def \
+	    --floorplan-def $(BAD_FLOORPLAN)/place.def --plan $(BAD_FLOORPLAN)/plan.json \
 	    --pin-order $(BAD_FLOORPLAN)/pin_order.txt --lef $(LEFS) > $(BUILD)/check_chain_bad.log || status=$$?; \
 	cat $(BUILD)/check_chain_bad.log; \
 	if [ $$status -ne 1 ]; then echo "check-chain-bad: expected exit 1, got $$status"; exit 1; fi; \
@@ -222,7 +231,7 @@ picture-chain: $(CHAIN)/final.odb
 pins-chain: $(CHAIN_NETLIST)
 	$(PYTHON) flow/pin_order.py $(CHAIN_NETLIST) --top $(CHAIN_TOP) -o flow/chain/pin_order.txt
 
-ci-chain: check-chain check-chain-bad equiv-chain abstract-chain finish-chain
+ci-chain: check-chain check-chain-final check-chain-bad equiv-chain abstract-chain finish-chain
 
 # ---------------------------------------------------------------------------
 # Top level and the whole block

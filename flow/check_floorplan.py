@@ -98,8 +98,9 @@ def overlaps(a, b):
 
 
 class Checker:
-    def __init__(self, layout, plan, masters, pin_order):
+    def __init__(self, layout, plan, masters, pin_order, start):
         self.layout = layout
+        self.start = start
         self.plan = plan
         self.masters = masters
         self.pin_order = pin_order
@@ -122,6 +123,31 @@ class Checker:
         unplaced = [n for n, c in self.layout.components.items() if c["status"] == "UNPLACED"]
         if unplaced:
             self.fail("outline", f"{len(unplaced)} unplaced instances, such as {unplaced[0]}")
+        width = self.layout.die[2] - self.layout.die[0]
+        height = self.layout.die[3] - self.layout.die[1]
+        aspect = height / width
+        self.notes.append(f"die {width:.3f} x {height:.3f} um, height over width {aspect:.4f}")
+        if abs(aspect - self.plan["check"]["aspect"]) > self.plan["check"]["aspect_tolerance"]:
+            self.fail("outline", f"die height over width is {aspect:.4f}, not {self.plan['check']['aspect']:g}")
+
+    def check_start(self):
+        """Cells and macros over the core at the floorplan stage, taps left out."""
+        core = self.plan["core"]
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        used = 0.0
+        for comp in self.start.components.values():
+            master = self.masters.get(comp["master"])
+            if master is None:
+                self.fail("start", f"no LEF view of {comp['master']}")
+                return
+            if not comp["master"].startswith(("TAPCELL", "FILLER", "DECAP")):
+                used += master["size"][0] * master["size"][1]
+        share = used / core_area
+        limits = self.plan["check"]
+        self.notes.append(f"floorplan-stage utilization {share:.4f}")
+        if not limits["start_min"] <= share <= limits["start_max"]:
+            self.fail("start", f"floorplan-stage utilization {share:.4f} lies outside {limits['start_min']} to "
+                               f"{limits['start_max']}")
 
     def check_utilization(self):
         core = self.plan["core"]
@@ -132,7 +158,8 @@ class Checker:
             if master is None:
                 self.fail("utilization", f"no LEF view of {comp['master']}")
                 return
-            used += master["size"][0] * master["size"][1]
+            if not comp["master"].startswith(("FILLER", "DECAP")):
+                used += master["size"][0] * master["size"][1]
         share = used / core_area
         limits = self.plan["check"]
         self.notes.append(f"utilization {share:.3f} of a {core_area:.0f} um2 core")
@@ -355,7 +382,7 @@ class Checker:
             self.fail("vt", f"SLVT share {share:.1%} of logic cells is above {self.plan['check']['slvt_max']:.0%}")
 
     def run(self):
-        for check in (self.check_outline, self.check_utilization, self.check_macros, self.check_pins,
+        for check in (self.check_outline, self.check_start, self.check_utilization, self.check_macros, self.check_pins,
                       self.check_layers, self.check_scan, self.check_vt):
             check()
         return self.failures
@@ -364,6 +391,7 @@ class Checker:
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--floorplan-def", required=True, help="the same layout at the floorplan stage")
     parser.add_argument("--plan", required=True, help="plan JSON of flow/floorplan.py")
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
@@ -371,11 +399,12 @@ def main():
 
     try:
         layout = Layout(args.def_file)
+        start = Layout(args.floorplan_def)
         plan = json.loads(Path(args.plan).read_text())
         masters = read_lef(args.lef)
         pin_order = [line.split()[0] for line in Path(args.pin_order).read_text().splitlines()
                      if line.strip() and not line.startswith("#")]
-        checker = Checker(layout, plan, masters, pin_order)
+        checker = Checker(layout, plan, masters, pin_order, start)
         failures = checker.run()
     # An input that can't be read is no pass (exit 2), and any failure gives 1
     except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:

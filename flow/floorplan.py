@@ -3,6 +3,7 @@
 import argparse
 import json
 import math
+import re
 import sys
 import tomllib
 from pathlib import Path
@@ -15,6 +16,7 @@ SITE = 0.054
 M4_PITCH = 0.048
 M5_PITCH = 0.048
 M5_OFFSET = 0.012
+SCAN_TWIN = re.compile(r"DFFHQNx(\d)_ASAP7_75t_(L|SL|R)")
 
 
 def snap_up(value, grid):
@@ -122,17 +124,44 @@ def main():
     sram_names = sorted(n.lstrip("\\") for m, n in cells if m == macro["master"])
     if len(sram_names) != macro["count"]:
         raise SystemExit(f"floorplan: {len(sram_names)} instances of {macro['master']}, expected {macro['count']}")
-    cell_area = sum(sizes[m][0] * sizes[m][1] for m, _ in cells if sizes[m][2] != "BLOCK")
+    # Cells as placement starts: each flop but the synchronizer stages at the
+    # size of the scan flop that replaces it after the floorplan
+    cell_area = 0.0
+    for master, name in cells:
+        if sizes[master][2] == "BLOCK":
+            continue
+        flop = SCAN_TWIN.fullmatch(master)
+        if flop and "sync_stage" not in name:
+            master = f"SDFHx{flop.group(1)}_ASAP7_75t_{flop.group(2)}"
+            if master not in sizes:
+                raise SystemExit(f"floorplan: no LEF size for the scan flop {master}")
+        cell_area += sizes[master][0] * sizes[master][1]
     sram_w, sram_h, _ = sizes[macro["master"]]
     sram_area = len(sram_names) * sram_w * sram_h
 
-    # Core and die: cells and SRAMs at the set utilization and aspect ratio
-    core_area = (cell_area + sram_area) / plan_fp["utilization"]
-    width = snap_up(math.sqrt(core_area / plan_fp["aspect"]), SITE)
-    height = snap_up(core_area / width, ROW)
+    # Die and core
+    # The die, which the top abuts, is the rectangle of the set aspect ratio.
+    # The core keeps the margin on the west, east and south sides, and its
+    # height is cut to whole rows, so the north margin takes the remainder.
+    used = cell_area + sram_area
     margin = plan_fp["core_margin"]
+    aspect = plan_fp["aspect"]
+
+    def outline(core_width):
+        die_width = round(core_width + 2 * margin, 4)
+        die_height = round(aspect * die_width, 4)
+        core_height = math.floor(round((die_height - 2 * margin) / ROW, 6)) * ROW
+        return die_width, die_height, core_height
+
+    # Smallest core width whose core holds the cells at the set utilization
+    width = snap_up(math.sqrt(used / plan_fp["utilization"] / aspect), SITE)
+    while used / (width * outline(width)[2]) > plan_fp["utilization"]:
+        width = round(width + SITE, 4)
+    while used / ((width - SITE) * outline(width - SITE)[2]) <= plan_fp["utilization"]:
+        width = round(width - SITE, 4)
+    die_width, die_height, height = outline(width)
     core = [margin, margin, round(margin + width, 4), round(margin + height, 4)]
-    die = [0.0, 0.0, round(width + 2 * margin, 4), round(height + 2 * margin, 4)]
+    die = [0.0, 0.0, die_width, die_height]
 
     # SRAMs: two columns at the south end, flush with the core's west and east edges
     bottom = core[1]
@@ -176,6 +205,8 @@ def main():
         "signal_layers": settings["routing"]["signal"], "supply_pin_layer": grid["pin_layer"],
         "row_height": ROW, "site_width": SITE,
         "check": {"utilization_min": plan_fp["utilization"], "utilization_max": settings["check"]["utilization_max"],
+                  "start_min": settings["check"]["start_min"], "start_max": settings["check"]["start_max"],
+                  "aspect": aspect, "aspect_tolerance": settings["check"]["aspect_tolerance"],
                   "slvt_max": settings["check"]["slvt_max"]},
         "grid": grid, "taps": settings["taps"], "place": settings["place"],
     }
