@@ -44,11 +44,21 @@ foreach corner {slow fast} {
     }
 }
 
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Scan chains in the order of the tree
+source flow/chain/scan_restitch.tcl
+estimate_parasitics -placement
+repair_design
+
 # Setup first, then hold at both corners with a margin
 # The margin covers extraction against these estimates, and flat timing at
-# the top, which read a block's hold a few picoseconds worse.
+# the top, which read a block's hold a few picoseconds worse. The kit's delay
+# cells are freed for hold alone, so one cell can stand for a string of buffers.
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 source flow/chain/checks.tcl

@@ -24,7 +24,10 @@ report_corners global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -49,9 +49,19 @@ foreach corner {slow fast} {
     report_clock_skew -corner $corner -digits 1 -include_internal_latency
 }
 
-# Setup first, then hold at both corners with a margin for extraction
+# Scan chains of the spine in the order of the tree
+source flow/chain/scan_restitch.tcl
+estimate_parasitics -placement
+repair_design
+
+# Setup first, then hold at both corners with a margin for extraction. The
+# kit's delay cells are freed for hold alone, so one cell can stand for a
+# string of buffers.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 source flow/chain/checks.tcl
