@@ -7,6 +7,7 @@ REPORT_TOP ?= $(TOP)
 REPORT_CHAIN ?= $(CHAIN)
 REPORT_THREADS := 2
 CHAIN_COPIES := 8
+MAX_CLOCK_SPREAD := 30
 
 .PHONY: flat-timing flat-timing-bad vt-mix vt-mix-bad layout-report layout-report-bad
 
@@ -14,7 +15,8 @@ CHAIN_COPIES := 8
 FLAT_TIMING = $(PYTHON) flow/reports/flat_timing.py --run "$(LAYOUT_RUN)" --lefs $(LEFS) \
     --libs-slow $(LIBS_SS) --libs-fast $(LIBS_FF) \
     --mode func=constraints/bsc_func.sdc shift=constraints/bsc_shift.sdc --copies $(CHAIN_COPIES) \
-    --chain-def $(REPORT_CHAIN)/final.def --chain-report $(BUILD)/signoff/bsc_chain/report.json
+    --max-spread $(MAX_CLOCK_SPREAD) --chain-def $(REPORT_CHAIN)/final.def \
+    --chain-report $(BUILD)/signoff/bsc_chain/report.json
 
 flat-timing: private THREADS := $(REPORT_THREADS)
 flat-timing:
@@ -25,6 +27,7 @@ flat-timing:
 
 # The same run must fail on a top netlist that lost a partition, and on a
 # setup uncertainty that no path meets together with a pin that does not exist
+# and a 50 ps wire to one register's clock pin
 FLAT_BAD := $(REPORTS)/bad
 
 flat-timing-bad: private THREADS := $(REPORT_THREADS)
@@ -32,14 +35,17 @@ flat-timing-bad:
 	mkdir -p $(FLAT_BAD)
 	sed '/^ *bsc_chain u_chain5 (/,/);$$/d' $(REPORT_TOP)/final.v > $(FLAT_BAD)/bsc_no_chain5.v
 	printf '%s\n' 'set_clock_uncertainty -setup 950 [get_clocks clk]' \
-	    'set_false_path -to [get_pins u_nowhere/D]' > $(FLAT_BAD)/violating.sdc
+	    'set_false_path -to [get_pins u_nowhere/D]' \
+	    'set sink [lindex [get_pins -filter "name == CLK" [all_registers -clock clk -edge_triggered -clock_pins]] 0]' \
+	    'set_assigned_delay -net -max -from [get_pins -of_objects [get_nets -of_objects $$sink] -filter "direction == output"] -to $$sink 50' \
+	    > $(FLAT_BAD)/violating.sdc
 	status=0; $(FLAT_TIMING) --top-netlist $(FLAT_BAD)/bsc_no_chain5.v --chain-netlist $(REPORT_CHAIN)/final.v \
 	    --top-spef $(REPORT_TOP)/final.spef --chain-spef $(REPORT_CHAIN)/final.spef \
 	    --extra-sdc $(FLAT_BAD)/violating.sdc --corners slow \
 	    --out $(FLAT_BAD)/flat --table $(FLAT_BAD)/flat_timing.txt > $(FLAT_BAD)/flat_timing.log || status=$$?; \
 	cat $(FLAT_BAD)/flat_timing.log; \
 	if [ $$status -ne 1 ]; then echo "flat-timing-bad: expected exit 1, got $$status"; exit 1; fi; \
-	for expected in "7 partitions linked, not 8" "constraints: [WARNING" "setup WNS -"; do \
+	for expected in "7 partitions linked, not 8" "constraints: [WARNING" "setup WNS -" "flat spread of clk"; do \
 	    grep "^FAIL" $(FLAT_BAD)/flat_timing.log | grep -qF -- "$$expected" \
 	        || { echo "flat-timing-bad: missing: $$expected"; exit 1; }; \
 	done; \
@@ -77,10 +83,12 @@ layout-report:
 	grep -n "set_max_transition" $(LAYOUT_REPORT_SDC) || echo "layout-report: no set_max_transition in the constraints"
 	$(LAYOUT_REPORT) --level bsc_chain $(REPORT_CHAIN) constraints/bsc_chain_func.sdc \
 	    --level bsc $(REPORT_TOP) constraints/bsc_func.sdc --sdc-files $(LAYOUT_REPORT_SDC) \
+	    --flat-summary $(REPORTS)/flat/func_slow.txt --max-spread $(MAX_CLOCK_SPREAD) \
 	    --out $(REPORTS)/layout --table $(REPORTS)/layout_report.txt
 
-# The same report must fail on a partition SPEF cut off after its header
-# and on constraints that set a clock-path slew limit
+# The same report must fail on a partition SPEF cut off after its header,
+# on constraints that set a clock-path slew limit and on a flat summary whose
+# latest partition register arrives 50 ps later
 layout-report-bad: private THREADS := $(REPORT_THREADS)
 layout-report-bad:
 	mkdir -p $(FLAT_BAD)/chain
@@ -89,12 +97,15 @@ layout-report-bad:
 	ln -sfn $(abspath $(REPORT_CHAIN))/final.odb $(FLAT_BAD)/chain/final.odb
 	sed '/^\*NAME_MAP/,$$d' $(REPORT_CHAIN)/final.spef > $(FLAT_BAD)/chain/final.spef
 	printf '%s\n' 'set_max_transition -clock_path 40 [all_clocks]' > $(FLAT_BAD)/clock_slew.sdc
+	awk -F '\t' -v OFS='\t' '$$1 == "latency" && $$2 == "clk" && $$3 == "partitions" { $$6 = sprintf("%.2f", $$6 + 50) } 1' \
+	    $(REPORTS)/flat/func_slow.txt > $(FLAT_BAD)/func_slow_late.txt
 	status=0; $(LAYOUT_REPORT) --level bsc_chain $(FLAT_BAD)/chain constraints/bsc_chain_func.sdc \
 	    --level bsc $(REPORT_TOP) constraints/bsc_func.sdc --sdc-files $(LAYOUT_REPORT_SDC) $(FLAT_BAD)/clock_slew.sdc \
+	    --flat-summary $(FLAT_BAD)/func_slow_late.txt --max-spread $(MAX_CLOCK_SPREAD) \
 	    --out $(FLAT_BAD)/layout --table $(FLAT_BAD)/layout_report.txt > $(FLAT_BAD)/layout_report.log || status=$$?; \
 	cat $(FLAT_BAD)/layout_report.log; \
 	if [ $$status -ne 1 ]; then echo "layout-report-bad: expected exit 1, got $$status"; exit 1; fi; \
-	for expected in "clock_bsc_chain_slow: the session ended with 1" "clock-path slew limit"; do \
+	for expected in "clock_bsc_chain_slow: the session ended with 1" "clock-path slew limit" "flat spread of clk"; do \
 	    grep "^FAIL" $(FLAT_BAD)/layout_report.log | grep -qF -- "$$expected" \
 	        || { echo "layout-report-bad: missing: $$expected"; exit 1; }; \
 	done; \

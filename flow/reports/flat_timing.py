@@ -14,6 +14,31 @@ SCRIPT = Path(__file__).resolve().parent / "flat_timing.tcl"
 SIGNOFF_CORNER = {"slow": "SS", "fast": "FF"}
 
 
+class Latency:
+    def __init__(self, count, low, high, mean, low_pin, high_pin):
+        self.count = int(count)
+        self.low, self.high, self.mean = float(low), float(high), float(mean)
+        self.low_pin, self.high_pin = low_pin, high_pin
+
+    @property
+    def spread(self):
+        return self.high - self.low
+
+    def row(self):
+        return f"{self.count:>7}{self.low:>8.1f}{self.high:>8.1f}{self.mean:>8.1f}{self.spread:>8.1f}"
+
+    def cell(self):
+        return f"{self.low:>8.1f}{self.high:>8.1f}{self.mean:>8.1f}"
+
+
+def pooled(groups):
+    low = min(groups, key=lambda group: group.low)
+    high = max(groups, key=lambda group: group.high)
+    count = sum(group.count for group in groups)
+    mean = sum(group.mean * group.count for group in groups) / count
+    return Latency(count, low.low, high.high, mean, low.low_pin, high.high_pin)
+
+
 def run_session(args, corner, mode, sdc):
     name = f"{mode}_{corner}"
     summary = args.out / f"{name}.txt"
@@ -63,6 +88,8 @@ def main():
     parser.add_argument("--copies", type=int, default=8)
     parser.add_argument("--extra-sdc", help="constraints read after the mode's")
     parser.add_argument("--unannotated-limit", type=float, default=1.0, help="percent of nets")
+    parser.add_argument("--max-spread", type=float, default=30.0,
+                        help="ps, clock latency spread over the top's and the partitions' registers at the slow corner")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--out", type=Path, required=True)
@@ -100,6 +127,8 @@ def main():
               f"{'reset':>9}{'inside hold':>13}{'own hold':>10}{'unannot.':>10}")
     lines += [header, "-" * len(header)]
     details = []
+    latency_lines = []
+    copies = {}
     for name, status, summary in results:
         rows = parse(summary)
         if status != 0:
@@ -109,7 +138,7 @@ def main():
         for values in rows.get("sdc_message", []):
             details.append(f"{name}: constraints: {values[0]}")
         missing = [key for key in ("setup", "hold", "annotation", "reset", "cross_setup", "cross_hold",
-                                   "inside_hold", "done") if key not in rows]
+                                   "inside_hold", "clocks", "latency", "done") if key not in rows]
         if missing:
             failures.append(f"{name}: no {', '.join(missing)} in {summary}")
             lines.append(f"{name:<12}(incomplete)")
@@ -142,13 +171,62 @@ def main():
         worst = min(rows["inside_hold"], key=lambda v: float(v[0]))
         details.append(f"{name}: worst hold inside a partition {float(worst[0]):.1f}: {worst[1]} -> {worst[2]}")
 
+        if not rows["clocks"][0]:
+            failures.append(f"{name}: no clocks")
+        for clock in rows["clocks"][0]:
+            try:
+                groups = {values[1]: Latency(*values[2:]) for values in rows["latency"] if values[0] == clock}
+            except (TypeError, ValueError):
+                failures.append(f"{name}: unparsed latency line for {clock}")
+                continue
+            registers = [groups[group] for group in ("top", "partitions") if group in groups]
+            if not registers:
+                failures.append(f"{name}: no register latency for {clock}")
+                continue
+            groups["flat"] = pooled(registers)
+            for group in ("top", "partitions", "flat", "sram"):
+                if group in groups:
+                    latency_lines.append(f"{name:<12}{clock:<9}{group:<12}{groups[group].row()}")
+            flat = groups["flat"]
+            details.append(f"{name}: {clock} earliest register {flat.low:.1f} at {flat.low_pin}, "
+                           f"latest {flat.high:.1f} at {flat.high_pin}")
+            if corner == "slow" and flat.spread > args.max_spread:
+                failures.append(f"{name}: flat spread of {clock} {flat.spread:.1f} ps, above {args.max_spread:g} ps "
+                                f"({flat.low_pin} at {flat.low:.1f}, {flat.high_pin} at {flat.high:.1f})")
+        for values in rows.get("copy_latency", []):
+            try:
+                copies.setdefault((values[0], values[1]), {})[name] = Latency(*values[2:])
+            except (TypeError, ValueError):
+                failures.append(f"{name}: unparsed copy latency line {' '.join(values)}")
+
     lines += ["", "reset: worst slack of the paths from rst_n and reg_rst_n; inside hold: worst hold",
               "with both ends in one partition copy; own hold: the partition's sign-off figure at the",
               "same mode and corner; unannot.: share of nets without parasitics", ""]
+
+    lines += ["Clock latency at the register clock pins (ps, late arrival of the rising edge)", "",
+              f"{'run':<12}{'clock':<9}{'group':<12}{'count':>7}{'min':>8}{'max':>8}{'mean':>8}{'spread':>8}"]
+    lines += latency_lines
+    lines += ["", "top: the top's own registers; partitions: the registers of all copies; flat: both together.",
+              f"The flat spread of each clock is held to {args.max_spread:g} ps at the slow corner, in both modes.",
+              "The SRAM clock pins are listed apart for information, as the bound is on registers.", ""]
+    names = [name for name, _, _ in results]
+    for clock in sorted({clock for clock, _ in copies}):
+        lines += [f"Latency in each partition copy, {clock} (min, max and mean of each run)", "",
+                  f"{'copy':<10}" + "".join(f"{name:>24}" for name in names)]
+        for copy in sorted({copy for key, copy in copies if key == clock}, key=lambda copy: (len(copy), copy)):
+            sessions = copies[(clock, copy)]
+            lines.append(f"{copy:<10}" + "".join(sessions[name].cell() if name in sessions else f"{'-':>24}"
+                                                  for name in names))
+        lines.append("")
     if note:
         lines += [note, ""]
     lines += details + [""]
-    lines += [f"FAIL {text}" for text in failures] or ["flat timing: all runs read, no negative slack"]
+    passed = "flat timing: all runs read, no negative slack"
+    if "slow" in args.corners:
+        passed += f", flat clock spread within {args.max_spread:g} ps"
+    else:
+        lines += ["The clock spread is not judged, as this run has no slow corner.", ""]
+    lines += [f"FAIL {text}" for text in failures] or [passed]
     text = "\n".join(lines) + "\n"
     args.table.write_text(text)
     print(text, end="")

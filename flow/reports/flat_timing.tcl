@@ -194,5 +194,53 @@ foreach inst $partitions {
     }
 }
 
+# Clock latency at every register clock pin, late arrival of the rising edge
+# less the edge's time, per clock and group: the top's own registers, the
+# partitions' registers pooled and per copy, and the SRAMs apart
+proc tally {key latency pin} {
+    if {![dict exists $::groups $key]} {
+        dict set ::groups $key [list 1 $latency $latency $latency $pin $pin]
+        return
+    }
+    lassign [dict get $::groups $key] count low high sum low_pin high_pin
+    if {$latency < $low} {
+        set low $latency
+        set low_pin $pin
+    }
+    if {$latency > $high} {
+        set high $latency
+        set high_pin $pin
+    }
+    dict set ::groups $key [list [incr count] $low $high [expr {$sum + $latency}] $low_pin $high_pin]
+}
+
+set clocks {}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    lappend clocks $name
+    set edge [sta::time_sta_ui [lindex [$clock waveform] 0]]
+    set ::groups [dict create]
+    foreach pin [all_registers -clock $name -rise_clock $name -edge_triggered -clock_pins] {
+        set latency [expr {[get_property $pin arrival_max_rise] - $edge}]
+        set pin_name [get_full_name $pin]
+        set owner [lindex [split $pin_name /] 0]
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x64"} {
+            tally sram $latency $pin_name
+        } elseif {$owner in $partitions} {
+            tally partitions $latency $pin_name
+            tally $owner $latency $pin_name
+        } else {
+            tally top $latency $pin_name
+        }
+    }
+    dict for {key values} $::groups {
+        lassign $values count low high sum low_pin high_pin
+        set kind [expr {$key in {top partitions sram} ? "latency" : "copy_latency"}]
+        note $kind $name $key $count [format %.2f $low] [format %.2f $high] [format %.2f [expr {$sum / $count}]] \
+            $low_pin $high_pin
+    }
+}
+note clocks {*}$clocks
+
 note done 1
 close $summary

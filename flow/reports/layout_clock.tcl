@@ -39,13 +39,19 @@ set_propagated_clock [all_clocks]
 
 # Latency of the rising edge at each register's clock pin, late arrival
 # less the edge's time. The SRAMs and the partitions are listed apart.
+# The partition's timing view models its clk pin as a register clock pin, so
+# all_registers returns the partition pins too. They are skipped here and
+# noted once, as partitions, below.
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set edge [sta::time_sta_ui [lindex [$clock waveform] 0]]
     foreach pin [all_registers -clock $name -rise_clock $name -edge_triggered -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {$master eq "bsc_chain"} {
+            continue
+        }
         set latency [expr {[get_property $pin arrival_max_rise] - $edge}]
         set slew [get_property $pin slew_max]
-        set master [get_property [get_cells -of_objects $pin] ref_name]
         set kind [expr {$master eq "fakeram_256x64" ? "sram" : "register"}]
         note sink $name $kind $latency $slew [get_full_name $pin]
     }

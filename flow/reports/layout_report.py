@@ -33,6 +33,40 @@ def run(args, script, name, env):
     return name, status, rows
 
 
+def flat_spread(path):
+    """Latency spread of each clock over the top's and the partitions' registers in a flat summary."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        return {}, [f"flat summary {path}: {error}"]
+    rows = {}
+    for line in text.splitlines():
+        key, *values = line.split("\t")
+        rows.setdefault(key, []).append(values)
+    problems = []
+    if rows.get("corner") != [["slow"]] or rows.get("mode") != [["func"]]:
+        problems.append(f"flat summary {path}: not the slow func session")
+    if "done" not in rows:
+        problems.append(f"flat summary {path}: incomplete")
+    spreads = {}
+    for values in rows.get("latency", []):
+        if len(values) < 6 or values[1] not in ("top", "partitions", "sram"):
+            problems.append(f"flat summary {path}: unparsed latency line {' '.join(values)}")
+            continue
+        if values[1] == "sram":
+            continue
+        try:
+            low, high = float(values[3]), float(values[4])
+        except ValueError:
+            problems.append(f"flat summary {path}: unparsed latency line {' '.join(values)}")
+            continue
+        old_low, old_high = spreads.get(values[0], (low, high))
+        spreads[values[0]] = (min(low, old_low), max(high, old_high))
+    if not spreads:
+        problems.append(f"flat summary {path}: no register latency")
+    return {clock: high - low for clock, (low, high) in spreads.items()}, problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True, help="command that runs a Tcl script in the layout tool")
@@ -44,6 +78,8 @@ def main():
     parser.add_argument("--top-libs-fast", nargs="*", default=[])
     parser.add_argument("--sdc-files", nargs="+", required=True, help="constraints searched for clock slew limits")
     parser.add_argument("--start", type=float, default=53.0, help="the partition's starting utilization, percent")
+    parser.add_argument("--flat-summary", required=True, help="the flat timing's summary of the slow func session")
+    parser.add_argument("--max-spread", type=float, default=30.0, help="ps, clock latency spread at the top at SS")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--out", type=Path, required=True)
@@ -109,17 +145,19 @@ def main():
             for (clock, kind), values in sorted(groups.items()):
                 latencies = [value[0] for value in values]
                 mean = statistics.fmean(latencies)
-                means[(name, corner, clock, kind)] = (min(latencies), max(latencies), mean)
+                means[(name, corner, clock, kind)] = (min(latencies), max(latencies), mean, len(latencies))
                 lines.append(f"{name:<11}{corner:<7}{clock:<9}{kind:<11}{len(values):>6}{min(latencies):>8.1f}"
                              f"{max(latencies):>8.1f}{mean:>8.1f}{max(latencies) - min(latencies):>8.1f}"
                              f"{max(value[1] for value in values):>12.1f}")
     lines += ["", "skew: max less min latency of the group, without common-path credit; worst slew: the",
               "largest transition at a clock pin of the group, for information only"]
 
-    # The top's latency to the partition clock pins plus the partition's own
-    # insertion delay, against the top's own registers
-    lines += ["", "Partition registers against the top's own (ps, clk)", "",
-              f"{'corner':<8}{'top to pin':>12}{'partition':>11}{'sum':>8}{'top regs':>10}{'difference':>12}"]
+    # The partition clock pins are a group of their own. The top's tree reaches
+    # each pin early by the partition's insertion delay, so the pins plus
+    # that delay are compared with the top's own registers.
+    lines += ["", "Partition clock pins against the top's own registers (ps, clk)", "",
+              f"{'corner':<8}{'pins':>6}{'pin mean':>10}{'top regs':>10}{'offset':>8}{'partition':>11}{'sum':>8}"
+              f"{'difference':>12}"]
     for corner in CORNERS:
         pin = means.get(("bsc", corner, "clk", "partition"))
         inside = means.get(("bsc_chain", corner, "clk", "register"))
@@ -128,8 +166,34 @@ def main():
             failures.append(f"{corner}: latencies missing for the partition comparison")
             continue
         total = pin[2] + inside[2]
-        lines.append(f"{corner:<8}{pin[2]:>12.1f}{inside[2]:>11.1f}{total:>8.1f}{top[2]:>10.1f}{total - top[2]:>12.1f}")
-    lines += ["(means over the eight partition pins, the partition's registers and the top's registers)"]
+        lines.append(f"{corner:<8}{pin[3]:>6}{pin[2]:>10.1f}{top[2]:>10.1f}{pin[2] - top[2]:>8.1f}{inside[2]:>11.1f}"
+                     f"{total:>8.1f}{total - top[2]:>12.1f}")
+    lines += ["offset: the pins' mean less the top's register mean; partition: the partition's own register",
+              "mean, its insertion delay; sum: pin mean plus partition, against the top's registers"]
+
+    # Spread of each of the top's clocks at SS, its own registers in the
+    # layout database and the flat figure over both levels' registers
+    flat, problems = flat_spread(args.flat_summary)
+    failures += problems
+    own = {clock: (high - low) for (name, corner, clock, kind), (low, high, _, _) in means.items()
+           if name == "bsc" and corner == "slow" and kind == "register"}
+    if not own:
+        failures.append("no register latency of the top at the slow corner")
+    lines += ["", f"Clock spread of the top at SS (ps, at most {args.max_spread:g})", "",
+              f"{'clock':<9}{'own registers':>15}{'flat':>8}"]
+    for clock in sorted(own):
+        flat_text = f"{flat[clock]:>8.1f}" if clock in flat else f"{'-':>8}"
+        lines.append(f"{clock:<9}{own[clock]:>15.1f}{flat_text}")
+        if own[clock] > args.max_spread:
+            failures.append(f"spread of {clock} over the top's own registers {own[clock]:.1f} ps, "
+                            f"above {args.max_spread:g} ps")
+        if clock not in flat:
+            failures.append(f"flat summary {args.flat_summary}: no register latency for {clock}")
+        elif flat[clock] > args.max_spread:
+            failures.append(f"flat spread of {clock} {flat[clock]:.1f} ps, above {args.max_spread:g} ps")
+    lines += ["own registers: the top's registers in its final database; flat: the top's and the partitions'",
+              f"registers together, from {args.flat_summary}. The partition clock pins are",
+              "kept out of both, because the top's tree reaches them early by the partition's own insertion delay."]
 
     # Clock-path slew limits in the constraints
     limits = []
@@ -149,7 +213,8 @@ def main():
         lines.append("  none, so the clock-pin slews above are information only")
 
     lines += [""] + messages
-    lines += [""] + ([f"FAIL {text}" for text in failures] or ["layout report: every database read"])
+    lines += [""] + ([f"FAIL {text}" for text in failures] or [
+        f"layout report: every database read, clock spread of the top within {args.max_spread:g} ps"])
     text = "\n".join(lines) + "\n"
     args.table.write_text(text)
     print(text, end="")
