@@ -52,7 +52,7 @@ load_ff = 5.0
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after global placement and stitched again in the order of the clock tree"
 
 [power]
 workload = "test=virus"
