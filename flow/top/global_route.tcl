@@ -21,11 +21,16 @@ estimate_parasitics -global_routing
 report_corners global_route
 
 # Repair on the global routes, which are then mended where cells moved
+# Hold is judged on the placement's estimates, as after the clock tree. The
+# global routes price the spine's clock trunks 130 to 170 ps late and its two
+# main branches 54 ps apart, where the routed tree has them 15 ps apart, and
+# hold repair on them put 825 buffers on paths that then missed setup.
 global_route -start_incremental
 repair_design
 repair_timing -setup
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $hold_cells
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 set_dont_use $hold_cells
 
