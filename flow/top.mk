@@ -61,7 +61,7 @@ TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/scan_stitch.tcl flow/chain/read
 TOP_CTS_SCRIPTS := flow/top/cts.tcl flow/chain/scan_restitch.tcl flow/top/corners.tcl flow/chain/checks.tcl flow/top.mk
 TOP_GLOBAL_ROUTE_SCRIPTS := flow/top/global_route.tcl flow/top/corners.tcl flow/top.mk
 TOP_ROUTE_SCRIPTS := flow/top/route.tcl flow/top/corners.tcl flow/top.mk
-TOP_ECO_SCRIPTS := flow/top/eco.tcl flow/top/corners.tcl flow/top.mk
+TOP_ECO_SCRIPTS := flow/top/eco.tcl flow/top/clock_balance.tcl flow/top/corners.tcl flow/top.mk
 TOP_FINISH_SCRIPTS := flow/top/finish.tcl flow/top/corners.tcl flow/chain/checks.tcl flow/top.mk
 
 .PHONY: synth-top floorplan-top place-top cts-top global-route-top route-top eco-top finish-top gds-top \

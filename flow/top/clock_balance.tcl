@@ -1,0 +1,169 @@
+# Clock balance of the routed top: procedures for the ECO stage
+#
+# The tree is balanced on estimated wires. Routed, whole branches can come in
+# early: at this outline the spine's east branch reached its registers 15 ps
+# before the west one, and the partitions' registers came in 10 to 20 ps before
+# the spine's. The buffers that head early branches are sized down, from the
+# root of the tree to its leaves. Every buffer size has the same input pin bar,
+# so the net above keeps its wires, and only the buffer's own net is routed
+# again.
+
+set balance_tolerance 3.0
+set balance_sizes {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+
+# Partition insertion delay against the slew at its clock pin, from the view
+set view [open $::env(CHAIN_LIB)]
+set view_text [read $view]
+close $view
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)} $view_text \
+        -> template insertion_values]
+    || ![regexp [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]+)"\)} $template] $view_text \
+        -> slew_index]} {
+    error "clock balance: no max_clock_tree_path table in $::env(CHAIN_LIB)"
+}
+set slew_index [split $slew_index ,]
+set insertion_values [split $insertion_values ,]
+
+proc partition_insertion {slew} {
+    global slew_index insertion_values
+    for {set i 1} {$i < [llength $slew_index] - 1 && $slew > [lindex $slew_index $i]} {incr i} {}
+    set x0 [lindex $slew_index [expr {$i - 1}]]
+    set x1 [lindex $slew_index $i]
+    set y0 [lindex $insertion_values [expr {$i - 1}]]
+    set y1 [lindex $insertion_values $i]
+    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+# Clock sinks below a net: register clock pins, and partition clock pins
+proc sinks_below {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+            lappend sinks {*}[sinks_below [[$inst findITerm Y] getNet]]
+        } elseif {[string match ICG* $master]} {
+            lappend sinks {*}[sinks_below [[$inst findITerm GCLK] getNet]]
+        } elseif {$master eq "bsc_chain" || [regexp {^(SDFH|DFF)} $master]} {
+            lappend sinks [list "[$inst getName]/[[$iterm getMTerm] getName]" [expr {$master eq "bsc_chain"}]]
+        }
+    }
+    return $sinks
+}
+
+# Mean latency at the slow corner of the sinks below a buffer, a partition pin
+# with the partition's own tree, and the worst slew at the buffer's loads
+proc branch_figures {buffer sinks} {
+    set sum 0.0
+    foreach sink $sinks {
+        lassign $sink name partition
+        set pin [get_pins $name]
+        set latency [get_property $pin arrival_max_rise]
+        if {$partition} {
+            set latency [expr {$latency + [partition_insertion [get_property $pin slew_max]]}]
+        }
+        set sum [expr {$sum + $latency}]
+    }
+    set slew 0.0
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+    }
+    list [expr {$sum / [llength $sinks]}] $slew
+}
+
+# Buffers of a clock's tree, from the root down, with the sinks below each.
+# A branch with half of the spine's registers or more sets the target and is
+# left out.
+proc clock_branches {port} {
+    global block balance_sizes
+    set branches {}
+    set root [[$block findBTerm $port] getNet]
+    set spine_registers [llength [lsearch -all -index 1 [sinks_below $root] 0]]
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                lappend queue [[$inst findITerm GCLK] getNet]
+            } elseif {[regexp {^BUF} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                lappend queue $output
+                set sinks [sinks_below $output]
+                set registers [llength [lsearch -all -index 1 $sinks 0]]
+                if {$master in $balance_sizes && [llength $sinks] && 2 * $registers < $spine_registers} {
+                    lappend branches [list $inst $sinks]
+                }
+            }
+        }
+    }
+    return $branches
+}
+
+# Spine register median of one clock, the balance target
+proc register_median {clock} {
+    set latencies {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne "bsc_chain"} {
+            lappend latencies [get_property $pin arrival_max_rise]
+        }
+    }
+    lindex [lsort -real $latencies] [expr {[llength $latencies] / 2}]
+}
+
+# The size, from the largest allowed down, that brings a branch's mean nearest
+# the target. The net is routed again after the choice, so a size must keep a
+# fifth of the slew limit in hand (one leaf's pin slew rose from 60 to 79 ps
+# with its new route).
+proc best_size {buffer sinks target largest} {
+    global balance_sizes
+    set chosen [[$buffer getMaster] getName]
+    set reached [lindex [branch_figures $buffer $sinks] 0]
+    foreach size [lrange $balance_sizes [lsearch $balance_sizes $largest] end] {
+        replace_cell [get_cells [$buffer getName]] [get_lib_cells */$size]
+        lassign [branch_figures $buffer $sinks] mean slew
+        if {$slew <= 0.8 * $::env(TOP_MAX_SLEW) && abs($mean - $target) < abs($reached - $target)} {
+            set chosen $size
+            set reached $mean
+        }
+    }
+    replace_cell [get_cells [$buffer getName]] [get_lib_cells */$chosen]
+    return $chosen
+}
+
+# Sizes each branch that misses the target by more than the tolerance, from
+# the root down, never above its size from the tree. Returns the resized
+# buffers.
+proc balance_branches {clock target first_sizes} {
+    global balance_tolerance
+    set resized {}
+    foreach branch [clock_branches $clock] {
+        lassign $branch buffer sinks
+        set mean [lindex [branch_figures $buffer $sinks] 0]
+        if {abs($mean - $target) <= $balance_tolerance} {
+            continue
+        }
+        set name [$buffer getName]
+        set before [[$buffer getMaster] getName]
+        set largest [expr {[dict exists $first_sizes $name] ? [dict get $first_sizes $name] : $before}]
+        set chosen [best_size $buffer $sinks $target $largest]
+        if {$chosen ne $before} {
+            lappend resized $buffer
+            puts [format "clock balance: %s %s -> %s, %d sinks, mean %.1f -> %.1f ps" \
+                $name $before $chosen [llength $sinks] $mean [lindex [branch_figures $buffer $sinks] 0]]
+        }
+    }
+    return $resized
+}
