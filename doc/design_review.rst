@@ -6,7 +6,10 @@ working concrete cases through it and recomputing its budgets. Only faults
 that could be shown with a failing case were kept. Rows R1 to R14 come from
 the first review. Rows S1 to S5 come from a second review of the fixed plan,
 which looked again at the solver's fit, the layer commit and the resets. Rows T1
-and T2 are weaknesses that testbench work found later. Each
+and T2 are weaknesses that testbench work found later. Rows F1 to F5 come from
+a review of the changes at RTL freeze (the partition's outline, the top's clock
+tree, hold repair and the IR hot-spot ECO), which read the requirements, the
+plan and the locked limits together with the first full pass's figures. Each
 fix is now part of the specification (*Bolsena-BSC specification*) or of
 *Bolsena-BSC interface*.
 
@@ -213,3 +216,54 @@ covers the row. *Bolsena-BSC verification plan* describes both.
        STATUS.solver_busy while the core is in reset.
      - ``+test=overrun`` ends with a core reset alone after its overruns
        and reads every counter back as zero
+   * - F1
+     - none
+     - Balancing every top register about 220 ps after the partition clock
+       pins looked as if it would push ``fft_ready`` (450 ps output budget)
+       and the layer outputs (360 ps) past their budgets, counted from the
+       clock pin.
+     - The case does not hold. The budgets count from the mean register
+       arrival, as sign-off measures them, so they move with a balanced
+       tree, and the port registers stay at that mean.
+     - Sign-off's port budgets and port skew on the rebuilt top, and flat
+       timing (run record *Closure at the locked outline*)
+   * - F2
+     - serious
+     - Spreading a clock leaf buffer by placement padding and legalization
+       moves the flops beside it at 58% density. Their pins leave their
+       routed wires, and if only the clock nets are routed again the
+       layout has opens, while a frozen-placement rule that allows only
+       named buffers to move fails.
+     - The ECO moves buffers into free sites only, with every other
+       instance fixed, routes again every net whose pins moved, lists
+       every moved cell, and its frozen table keeps ports, pins, outline,
+       netlist and logic but not placement. Timing is redone at every mode
+       and corner, because a moved leaf buffer shifts its whole group.
+     - The ECO's own sign-off at both levels (routing, LVS, frozen, slack)
+       and flat timing after it; not run yet
+   * - F3
+     - minor
+     - A partition at the upper bound of its area goal (14,450 um2) with a
+       40 um spine gives a top of about 160,400 um2, over the first bound
+       of 158,000 um2 for the top.
+     - The top's goal is at most 161,000 um2.
+     - Sign-off's goals at the top (153,590 um2 in the run record *Closure
+       at the locked outline*)
+   * - F4
+     - minor
+     - A 1:2 core with the same margins on all sides gives a die of
+       84.8 x 165.4 um, 1:1.95, while the die is the outline the top abuts.
+     - The die is the 1:2 rectangle (83.808 x 167.616 um), and the core
+       keeps 53% by taking the remainder of the height as the north margin.
+     - The floorplan check of the die's aspect and of the floorplan-stage
+       utilization (52.98%), seen to fail on the bad floorplan case
+   * - F5
+     - minor
+     - The partition's own IR run feeds every M6 supply pin as an ideal
+       source, so a new M6 strap over a hot spot would lower the
+       partition's figure on paper while the top may not feed it.
+     - The partition's ECO straps go on M5 with vias to the existing M6
+       pins. A new M6 pin is placed only under a top M7 strap that the
+       top's ECO joins with vias, and both frozen tables list it.
+     - The ECO's IR runs at both levels and the combined drop at 1.25
+       times virus power; not run yet

@@ -31,29 +31,33 @@ Levels
    * - level
      - module
      - copies
-     - own cells (est.)
+     - own cells, synthesized
      - memories
    * - top
      - ``bsc``
      - 1
-     - 16,000
+     - about 28,350
      - none
    * - chain partition
      - ``bsc_chain``
      - 8, ``u_chain0`` to ``u_chain7``
-     - 26,000
+     - about 20,350
      - four ``fakeram_256x64``
 
-The block places about 224,000 instances (16,000 + 8 x 26,000) and 32 SRAMs.
 The partition is instantiated with no parameter override, so all eight copies
-share one layout.
+share one layout. The planned sizes were 26,000 cells for a partition and
+16,000 for the top. The measured ones above come from the synthesis of the
+closure run at the locked outline (run record *Closure at the locked
+outline*): 20,363 cells in the partition and 28,352 at the top, of which the
+solver takes about 17,900. The synthesized block holds about 191,000
+instances and 32 SRAMs, and the routed block about 250,000, hold buffers and
+clock trees included. The cell ceilings of the limits stay as they were.
 
 The first synthesis of both levels gave the partition 16,231 cells at 16
 subbands and 20,264 at 32, and the top's own logic about 28,700 at either
-value, the solver taking about 17,900 of it. ``SUBBANDS`` is therefore 32,
-which brings the partition and the whole block (190,841 synthesized
-instances) nearest their estimates. The run record *First synthesis and the
-choice of SUBBANDS* gives the counts.
+value. ``SUBBANDS`` is therefore 32, which brings the partition nearest its
+estimate. The run record *First synthesis and the choice of SUBBANDS* gives
+the counts.
 
 The sizing parameter is ``SUBBANDS`` in ``bsc_pkg``, the number of fit
 subbands per carrier. It was 16 for the first synthesis and could then be set
@@ -362,7 +366,19 @@ and to each partition's clock pin. Each partition builds its own tree from
 its pin. The top's tree delivers each partition clock pin early by the
 partition's insertion delay, taken from the partition's timing view, so
 registers at both levels see the same latency and the port budgets below
-hold as written.
+hold as written. The port budgets count from the mean register arrival, so
+the port registers stay at that mean and the budgets move with the tree.
+
+The registers of each clock at the top, the partitions' registers included,
+are held to a spread of 30 ps at SS. The partition clock pins are the one
+group kept apart on purpose: they come about 207 ps before the registers,
+which is the partition's own tree. The tree builder balances on estimated
+wires, and once routed the spine's two main branches came 15 ps apart and the
+partitions' registers 10 to 20 ps early. The top's ECO stage therefore sizes
+down the buffers that head early branches, on the extracted wires and in two
+rounds. Every buffer size shares the input pin bar, so only each resized
+buffer's own net is routed again. The flat timing script and the layout
+report measure the spread and fail above 30 ps.
 
 ``reg_clk`` has a small tree of its own at the west end of the spine, where
 the register file sits.
@@ -538,11 +554,23 @@ then needs:
 - at 53% starting utilization: 6,969 / 0.53 = 13,149 um2
 - at 1:2: width sqrt(13,149 / 2) = 81.1 um
 
-We take a core of 81.0 x 162.0 um (1,500 sites by 600 rows), which gives a
-utilization of 53.1%. The flow sizes the core from the synthesized cell area
-instead: at 32 subbands it came out at 12,076 um2 of core in a die of
-81.97 x 159.84 um, at 53.0% starting utilization. The short edge faces north, and all ports lie on it.
-The partition routes on M1 to M6.
+The flow sizes the core from the netlist that placement starts from, with
+every flop but the synchronizer stages counted at the size of the scan flop
+that replaces it after the floorplan. With the measured 20,363 cells that is
+4,059 um2 of cells and 2,809 um2 of SRAMs, 6,868 um2 in all:
+
+- core at 53%: 6,868 / 0.53 = 12,958 um2
+- die, the outline the top abuts: the 1:2 rectangle W x 2W
+- core: the die less 2.16 um on the west, east and south sides, and its
+  height cut to whole rows, so that the north margin takes the rest
+- W = 83.808 um gives a core of 79.488 x 163.080 um (12,963 um2) in a die of
+  83.808 x 167.616 um (14,047 um2), with a north margin of 2.376 um
+
+The floorplan stage then measures 52.98% of cells and SRAMs over the core.
+The floorplan check fails outside 52.5 to 53.5% and when the die is not 1:2.
+The first full pass sized the core from the synthesized flops, which are
+smaller, and started at 56.9% in a die of 81.97 x 159.84 um. The short edge
+faces north, and all ports lie on it. The partition routes on M1 to M6.
 
 The four SRAMs sit at the south end in two columns, flush with the west and
 east core edges and with the south edge, two high. The kit's SRAM has its
@@ -606,9 +634,10 @@ The die is 728 x 200 um:
 - height: 162 um of partition plus 38 um of spine = 200 um, with the
   partitions' south edges on the die's south edge
 
-The built die is 735.8 x 196.8 um. The partition came out of its floorplan
-at 81.97 x 159.84 um, which makes the row 5 + 8 x 81.97 + 7 x 10 + 5 =
-735.8 um wide, and the spine was set at 36 um over a 1 um south margin.
+The built die is 750.464 x 204.660 um (153,590 um2, against the goal of at
+most 161,000 um2). The partition's 83.808 um width makes the row
+5 + 8 x 83.808 + 7 x 10 + 5 = 750.5 um wide, and the spine is 36 um high
+over a 1 um south margin.
 
 The top routes signals on M2 to M7 and keeps M8 and M9 for the supply.
 
@@ -889,10 +918,22 @@ on the west edge:
      - top
 
 No chain crosses a clock domain or ends on a synchronizer's first stage. The
-chains are stitched by location after the first global placement, and the
-longest chain sets the shift time at 100 MHz. We expect the top's chains to
+chains are stitched by location after the first global placement, and
+stitched again after the clock tree in the order of the tree: a walk from the
+root visits each branch's nearest child first, so neighbours in a chain hang
+on the same leaf buffer and a link's hold check sees only the leaf's own wire
+as unshared clock path. Each chain keeps its pins, and the flops of each
+clock are shared out again among that clock's chains. The longest chain sets
+the shift time at 100 MHz. We expect the top's chains to
 be longer than a partition's (est.), and the first synthesis gives their
 lengths.
+
+Hold is repaired after the clock tree and after global routing, with the
+kit's delay cells (HB1 to HB4) freed for hold repair alone, so that one cell
+can stand for a string of buffers. At the top, hold is judged on the
+placement's estimates at both steps, because the global routes price the
+spine's clock trunks 130 to 170 ps late. The run record *Closure at the
+locked outline* gives the counts before and after.
 
 ``scan_mode`` bypasses the reset synchronizers and holds the SRAMs' chip
 enable low, so the SRAMs are not tested by scan. The clock gates' test enable
