@@ -91,6 +91,11 @@ proc chain_tail {bterm} {
         if {![is_repeater $inst]} {
             return ""
         }
+        # A repeater that also drives other logic stays on its input net,
+        # and only the load on the scan path leaves it
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+            return $load
+        }
         set load [$inst findITerm A]
         set net [$load getNet]
     }
