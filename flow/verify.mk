@@ -9,10 +9,10 @@ SIM_COMMON = --kit $(KIT_DIR) --sram-model $(SRAM_MODEL) --timeout $(SIM_TIMEOUT
 .PHONY: scan-sim scan-sim-chain scan-sim-top scan-sim-bad reset-sim reset-sim-chain reset-sim-top reset-sim-bad
 
 # Scan shift
-# The placed netlists carry the stitched chains. Point these at the routed
-# netlists once the top is routed.
-SCAN_CHAIN_NETLIST ?= $(CHAIN)/place.v
-SCAN_TOP_NETLIST ?= $(TOP)/place.v
+# The chains are stitched again after the clock tree, so the shift runs on the
+# final netlists, which carry the chains of the GDS.
+SCAN_CHAIN_NETLIST ?= $(CHAIN)/final.v
+SCAN_TOP_NETLIST ?= $(TOP)/final.v
 SCAN_SIM = SIM_RUN="$(SIM_RUN)" $(PYTHON) flow/scan_sim.py $(SIM_COMMON) --harness tests/scan/scan_tb.sv
 SCAN_SIM_CHAIN = $(SCAN_SIM) --top $(CHAIN_TOP) --netlist $(SCAN_CHAIN_NETLIST)
 SCAN_SIM_TOP = $(SCAN_SIM) --top $(TOP_NAME) --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_CHAIN_NETLIST) \
@@ -20,17 +20,17 @@ SCAN_SIM_TOP = $(SCAN_SIM) --top $(TOP_NAME) --netlist $(SCAN_TOP_NETLIST) --net
 
 scan-sim: scan-sim-chain scan-sim-top
 
-scan-sim-chain: place-chain
+scan-sim-chain: finish-chain
 	mkdir -p $(VERIFY)
 	time $(SCAN_SIM_CHAIN) --out $(VERIFY)/scan_chain 2>&1 | tee $(VERIFY)/scan_chain.log
 
-scan-sim-top: place-chain place-top
+scan-sim-top: finish-chain finish-top
 	mkdir -p $(VERIFY)
 	time $(SCAN_SIM_TOP) --out $(VERIFY)/scan_top 2>&1 | tee $(VERIFY)/scan_top.log
 
 # The same run must fail on a chain with an open link and on a flop whose
 # scan enable is tied low
-scan-sim-bad: place-chain place-top
+scan-sim-bad: finish-chain finish-top
 	mkdir -p $(VERIFY)
 	$(SCAN_SIM_CHAIN) --out $(VERIFY)/scan_chain_bad --open-scan-in 1 --expect-fail \
 	    --expect "FAIL chain 1: bsc_chain: chain ends at a constant or open pin" \
