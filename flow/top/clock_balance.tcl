@@ -3,12 +3,14 @@
 # The tree is balanced on estimated wires. Routed, whole branches can come in
 # early: at this outline the spine's east branch reached its registers 15 ps
 # before the west one, and the partitions' registers came in 10 to 20 ps before
-# the spine's. The buffers that head early branches are sized down, from the
-# root of the tree to its leaves. Every buffer size has the same input pin bar,
+# the spine's; in another layout they came 15 ps after it. The buffers that
+# head early branches are sized down, from the root of the tree to its leaves,
+# and those that drive partition pins sized either way. Every buffer size has the same input pin bar,
 # so the net above keeps its wires, and only the buffer's own net is routed
 # again.
 
 set balance_tolerance 3.0
+set spread_bound 30.0
 set balance_sizes {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
     BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
@@ -112,6 +114,17 @@ proc clock_branches {port} {
     return $branches
 }
 
+# Spread of the spine's registers of one clock
+proc register_spread {clock} {
+    set latencies {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne "bsc_chain"} {
+            lappend latencies [get_property $pin arrival_max_rise]
+        }
+    }
+    expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}
+}
+
 # Spine register median of one clock, the balance target
 proc register_median {clock} {
     set latencies {}
@@ -125,16 +138,17 @@ proc register_median {clock} {
 
 # The size, from the largest allowed down, that brings a branch's mean nearest
 # the target. The net is routed again after the choice, so a size must keep a
-# fifth of the slew limit in hand (one leaf's pin slew rose from 60 to 79 ps
-# with its new route).
+# fifth of the slew aim in hand (one leaf's pin slew rose from 60 to 79 ps
+# with its new route), or not raise the slew where it is already above that.
 proc best_size {buffer sinks target largest} {
     global balance_sizes
     set chosen [[$buffer getMaster] getName]
-    set reached [lindex [branch_figures $buffer $sinks] 0]
+    lassign [branch_figures $buffer $sinks] reached slew_now
+    set slew_limit [expr {max(0.8 * $::env(TOP_MAX_SLEW), $slew_now)}]
     foreach size [lrange $balance_sizes [lsearch $balance_sizes $largest] end] {
         replace_cell [get_cells [$buffer getName]] [get_lib_cells */$size]
         lassign [branch_figures $buffer $sinks] mean slew
-        if {$slew <= 0.8 * $::env(TOP_MAX_SLEW) && abs($mean - $target) < abs($reached - $target)} {
+        if {$slew <= $slew_limit && abs($mean - $target) < abs($reached - $target)} {
             set chosen $size
             set reached $mean
         }
@@ -144,13 +158,19 @@ proc best_size {buffer sinks target largest} {
 }
 
 # Sizes each branch that misses the target by more than the tolerance, from
-# the root down, never above its size from the tree. Returns the resized
+# the root down, never above its size from the tree but for the partition
+# pins' buffers. The spine's own branches are sized only where asked, since
+# each move shifts the port budgets' reference register. Returns the resized
 # buffers.
-proc balance_branches {clock target first_sizes} {
-    global balance_tolerance
+proc balance_branches {clock target first_sizes spine_too} {
+    global balance_tolerance balance_sizes
     set resized {}
     foreach branch [clock_branches $clock] {
         lassign $branch buffer sinks
+        set partitions_only [expr {[llength [lsearch -all -index 1 $sinks 0]] == 0}]
+        if {!$partitions_only && !$spine_too} {
+            continue
+        }
         set mean [lindex [branch_figures $buffer $sinks] 0]
         if {abs($mean - $target) <= $balance_tolerance} {
             continue
@@ -158,6 +178,11 @@ proc balance_branches {clock target first_sizes} {
         set name [$buffer getName]
         set before [[$buffer getMaster] getName]
         set largest [expr {[dict exists $first_sizes $name] ? [dict get $first_sizes $name] : $before}]
+        # A buffer that drives partition pins alone may also be sized up, as
+        # the partitions' registers can come in late as well as early
+        if {$partitions_only} {
+            set largest [lindex $balance_sizes 0]
+        }
         set chosen [best_size $buffer $sinks $target $largest]
         if {$chosen ne $before} {
             lappend resized $buffer

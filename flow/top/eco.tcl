@@ -1,5 +1,5 @@
-# Top-level ECO on the routed database: clock balance, hold buffers off paths
-# that miss setup, and hold that the balanced tree leaves short
+# Top-level ECO on the routed database: clock balance, faster hold cells on
+# paths that miss setup, and hold that the balanced tree leaves short
 
 source flow/top/corners.tcl
 set_thread_count $::env(THREADS)
@@ -18,14 +18,16 @@ lassign [split $::env(TOP_SIGNAL_LAYERS) -] bottom_layer top_layer
 # corner still reads it for itself, because a single read_spef for all
 # corners left the fast corner's hold a few ps off.
 define_process_corner -ext_model_index 0 X
+# The constraints are read after the parasitics, because the port budgets
+# count from the register nearest the mean clock arrival on these wires.
 proc time_extracted {stage} {
-    read_constraints $::env(SDC)
-    set_propagated_clock [all_clocks]
     extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
     write_spef $::env(OUT)/eco.spef
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(OUT)/eco.spef
     }
+    read_constraints $::env(SDC)
+    set_propagated_clock [all_clocks]
     report_corners $stage
 }
 time_extracted eco_before
@@ -91,11 +93,12 @@ foreach branch [clock_branches clk] {
     dict set first_sizes [$buffer getName] [[$buffer getMaster] getName]
 }
 set target [register_median clk]
-puts [format "eco: %d clock buffers of clk below the trunk, spine register median %.1f ps at the slow corner" \
-    [dict size $first_sizes] $target]
+set spine_too [expr {[register_spread clk] > $spread_bound}]
+puts [format "eco: %d clock buffers of clk below the trunk, spine register median %.1f ps and spread %.1f ps at the slow corner" \
+    [dict size $first_sizes] $target [register_spread clk]]
 global_route -start_incremental
 set touched {}
-foreach leaf [balance_branches clk $target $first_sizes] {
+foreach leaf [balance_branches clk $target $first_sizes $spine_too] {
     unset standing([$leaf getName])
     lappend touched [[[$leaf findITerm Y] getNet] getName]
 }
@@ -106,86 +109,93 @@ puts "eco: [llength $touched] clock buffers resized"
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Hold buffers to remove
-# Each failing endpoint gives up buffers from the flop backwards until the
-# slow corner gains its miss plus the setup margin, as long as its hold slack
-# at the worse corner keeps the hold margin. A buffer's slow-corner delay is
-# counted against hold too, which overstates the loss at the fast corner by
-# about half. The margins allow for sign-off's own extraction.
-set setup_margin 20.0
-set hold_margin 20.0
+# Hold cells on paths that miss setup
+# Each failing endpoint takes its hold cells from the flop backwards and
+# tries each faster cell in place of one, timed at both corners, until it
+# keeps the setup margin. A cell often sits on a net that fans out to other
+# endpoints, so hold is judged over the whole design: its worst slack must
+# keep the hold margin, or not fall where it was already below. The margins
+# allow for the routes and extraction that follow.
+set setup_margin 10.0
+set hold_margin 5.0
+set faster_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx4_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+    HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-proc worst_arrival {pin} {
-    expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
-}
-
-proc is_hold_buffer {inst} {
-    if {![string match hold* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+proc is_hold_cell {inst} {
+    if {![string match hold* [$inst getName]] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         return 0
     }
-    set output [$inst findITerm Y]
-    set net [$output getNet]
+    set net [[$inst findITerm Y] getNet]
     expr {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0}
 }
 
-set removed {}
-set misses [find_timing_paths -path_delay max -corner slow -slack_max 0 \
-    -group_path_count 1000 -endpoint_path_count 1]
-foreach path_end $misses {
-    set endpoint [get_full_name [$path_end pin]]
-    set miss [expr {-[sta::time_sta_ui [$path_end slack]]}]
-    set hold_room [expr {[get_property [$path_end pin] slack_min] - $hold_margin}]
-    set gain 0.0
-    set taken {}
-    foreach pin [[$path_end path] pins] {
+set swapped [dict create]
+foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+        -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [$path_end pin]
+    set cells {}
+    foreach pin [lreverse [[$path_end path] pins]] {
         set name [get_full_name $pin]
-        if {![string match */Y $name]} {
-            continue
-        }
-        set name [string range $name 0 end-2]
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || ![is_hold_buffer $inst]} {
-            continue
-        }
-        if {$name in $removed || $name in $taken} {
-            continue
-        }
-        set delay [expr {[worst_arrival $pin] - [worst_arrival [get_pins $name/A]]}]
-        if {$gain + $delay > $hold_room} {
-            break
-        }
-        lappend taken $name
-        set gain [expr {$gain + $delay}]
-        if {$gain >= $miss + $setup_margin} {
-            break
+        if {[string match */Y $name]} {
+            set inst [$block findInst [string range $name 0 end-2]]
+            if {$inst ne "NULL" && [is_hold_cell $inst]} {
+                lappend cells $inst
+            }
         }
     }
-    puts [format "eco: %s misses by %.1f ps, hold room %.1f ps, %d buffers for %.1f ps: %s" \
-        $endpoint $miss $hold_room [llength $taken] $gain [join $taken]]
-    if {$gain < $miss} {
-        error "eco: the hold buffers before $endpoint can't recover its setup miss"
+    set before [get_property $endpoint slack_max]
+    foreach inst $cells {
+        set setup [get_property $endpoint slack_max]
+        if {$setup >= $setup_margin} {
+            break
+        }
+        set hold_floor [expr {min([worst_slack -min -corner fast], $hold_margin)}]
+        set original [[$inst getMaster] getName]
+        set chosen $original
+        foreach cell $faster_cells {
+            replace_cell [get_cells [$inst getName]] [get_lib_cells */$cell]
+            set trial [get_property $endpoint slack_max]
+            if {$trial > $setup && [worst_slack -min -corner fast] >= $hold_floor} {
+                set chosen $cell
+                set setup $trial
+            }
+        }
+        replace_cell [get_cells [$inst getName]] [get_lib_cells */$chosen]
+        if {$chosen ne $original} {
+            dict set swapped [$inst getName] $original
+        }
     }
-    lappend removed {*}$taken
+    set after [get_property $endpoint slack_max]
+    puts [format "eco: %s setup %.1f -> %.1f ps with %d hold cells sized" [get_full_name $endpoint] \
+        $before $after [llength $cells]]
 }
 
-# Edit under incremental global routing
-# remove_buffers with no instance strips every buffer in the design, the
-# clock trees too, so it is only called with a checked list.
-foreach name $removed {
-    set inst [$block findInst $name]
-    foreach term {A Y} {
-        lappend touched [[[$inst findITerm $term] getNet] getName]
+# What the hold cells can't recover is left to sizing the logic on the
+# failing paths, with cells kept in place
+if {[worst_slack -max -corner slow] < $setup_margin} {
+    array unset master_before
+    foreach inst [$block getInsts] {
+        set master_before([$inst getName]) [[$inst getMaster] getName]
+    }
+    repair_timing -setup -sequence size -setup_margin $setup_margin
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists master_before($name)] && $master_before($name) ne [[$inst getMaster] getName]} {
+            dict set swapped $name $master_before($name)
+        }
     }
 }
-set cells_before [llength [$block getInsts]]
-if {[llength $removed]} {
-    remove_buffers {*}[get_cells $removed]
+if {[worst_slack -max -corner slow] < 0} {
+    error [format "eco: setup misses by %.1f ps after the hold cells and the logic were sized" \
+        [expr {-[worst_slack -max -corner slow]}]]
 }
-set cells_after [llength [$block getInsts]]
-if {$cells_before - $cells_after != [llength $removed]} {
-    error "eco: removed [expr {$cells_before - $cells_after}] cells, expected [llength $removed]"
+
+# Cells sized for setup lose their standing place and wires
+foreach name [dict keys $swapped] {
+    unset standing($name)
+    lappend touched {*}[pin_nets [$block findInst $name]]
 }
-puts "eco: removed [llength $removed] hold buffers"
+puts "eco: [dict size $swapped] hold cells sized for setup"
 
 # Hold that the balanced tree and its new port references leave short,
 # mended with delay cells
@@ -195,7 +205,8 @@ repair_timing -hold -hold_margin 2
 set_dont_use $hold_cells
 set added 0
 foreach inst [$block getInsts] {
-    if {![info exists standing([$inst getName])] && ![dict exists $first_sizes [$inst getName]]} {
+    set name [$inst getName]
+    if {![info exists standing($name)] && ![dict exists $first_sizes $name] && ![dict exists $swapped $name]} {
         lappend touched {*}[pin_nets $inst]
         incr added
     }
@@ -213,7 +224,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 set touched {}
-foreach leaf [balance_branches clk $target $first_sizes] {
+foreach leaf [balance_branches clk $target $first_sizes $spine_too] {
     unset standing([$leaf getName])
     lappend touched [[[$leaf findITerm Y] getNet] getName]
 }
