@@ -318,3 +318,44 @@ ir-maps-bad:
 	    echo "ir-maps-bad: a missing IR run passed"; exit 1; fi
 	@grep -F "so the IR run is missing" $(IR_BAD)/summary.log
 	@echo "ir-maps-bad: the IR maps failed on each bad input as expected"
+
+# ---------------------------------------------------------------------------
+# Static drop of the whole block, both levels added, at 1.25 times each
+# workload's power
+
+# The virus takes the larger of the map and the sign-off's own IR run at each
+# level, and the sustained workload has only its maps
+IR_SIGNOFF_CHAIN = $(BUILD)/signoff/bsc_chain/report.json
+IR_SIGNOFF_TOP = $(BUILD)/signoff/bsc/report.json
+IR_POWER_SCALE := 1.25
+IR_LIMIT_BLOCK := 0.03
+
+COMBINED_IR = $(PYTHON) flow/power/combined_ir.py --sustained $(POWER_SUSTAINED) --virus $(POWER_VIRUS) \
+    --supply $(IR_SUPPLY) --scale $(IR_POWER_SCALE) --limit $(IR_LIMIT_BLOCK)
+
+.PHONY: combined-ir combined-ir-bad
+
+# The maps and reports are read as they stand, so nothing is rerun here
+combined-ir:
+	$(COMBINED_IR) --maps $(IR) --signoff chain=$(IR_SIGNOFF_CHAIN) --signoff top=$(IR_SIGNOFF_TOP) \
+	    --table $(IR)/combined.txt
+
+# The check must fail on a top drop over the limit on each rail, one from the
+# map and one from the sign-off, and on missing, cut and unreadable inputs
+COMBINED_IR_CASES := tests/cases/bad_combined_ir
+COMBINED_IR_BAD := $(IR)/combined_bad
+
+combined-ir-bad:
+	@rm -rf $(COMBINED_IR_BAD); mkdir -p $(COMBINED_IR_BAD)
+	@for case in limit:1 inputs:2 reports:2; do \
+	    name=$${case%:*}; expected=$${case#*:}; cases=$(COMBINED_IR_CASES)/$$name; log=$(COMBINED_IR_BAD)/$$name.log; \
+	    status=0; $(COMBINED_IR) --maps $$cases --signoff chain=$$cases/signoff_chain.json \
+	        --signoff top=$$cases/signoff_top.json --table $(COMBINED_IR_BAD)/$$name.txt > $$log 2>&1 || status=$$?; \
+	    cat $$log; \
+	    if [ $$status -ne $$expected ]; then echo "combined-ir-bad: $$name: expected exit $$expected, got $$status"; exit 1; fi; \
+	    grep -E '^(FAIL|combined IR)' $$log > $(COMBINED_IR_BAD)/$$name.fail || true; \
+	    while IFS= read -r line; do \
+	        grep -qF -- "$$line" $(COMBINED_IR_BAD)/$$name.fail || { echo "combined-ir-bad: $$name: missing: $$line"; exit 1; }; \
+	    done < $$cases/expected.txt; \
+	done
+	@echo "combined-ir-bad: the check failed on each bad input as expected"
