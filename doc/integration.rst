@@ -40,7 +40,8 @@ committed to the repository.
      - Parasitics of the top and of the partition, one extraction of each
        with the kit's rules.
    * - SDC
-     - The ``func`` and ``shift`` modes.
+     - The ``func`` and ``shift`` modes of each level, each in one file
+       that reads on its own.
    * - pin order
      - ``flow/top/pin_order.txt``, the order that the pin script used on the
        north and west edges.
@@ -59,8 +60,9 @@ Hand-off
 ``make handoff`` gathers the views and reports into ``build/handoff``. It
 first checks that every input exists, and where one is missing it names the
 make target that builds it and stops before anything is copied, so the folder
-never holds a partial set. The block's own LEF and Liberty views are
-rewritten on the way when their inputs have changed. Everything else,
+never holds a partial set. The block's own LEF and Liberty views and the
+hand-off constraints are rewritten on the way when their inputs have
+changed. Everything else,
 including the sign-off, power and IR runs, is taken as it stands.
 ``MANIFEST.txt`` gives the commit, the number of files changed or added since
 that commit, and the SHA-256 of every file, so a copy can be checked with
@@ -93,14 +95,10 @@ that commit, and the SHA-256 of every file, so a copy can be checked with
      - Sign-off report of each level, with its verdict, timing and other
        figures.
    * - ``constraints/bsc_func.sdc``, ``bsc_shift.sdc``
-     - The ``func`` and ``shift`` modes of the top. Both source
-       ``constraints/bsc.sdc``, the flow's constraints.
+     - The ``func`` and ``shift`` modes of the top, described under
+       Hand-off constraints.
    * - ``constraints/bsc_chain_func.sdc``, ``bsc_chain_shift.sdc``
-     - The same modes of the partition, which source
-       ``constraints/bsc_chain.sdc``.
-   * - ``constraints/bsc_views.sdc``, ``bsc_chain_views.sdc``
-     - Constraints of the Liberty views, the flow's without the input
-       drivers.
+     - The same modes of the partition, for timing it alone.
    * - ``ir/summary.txt`` and eight PNG maps
      - Static drop of VDD and VSS at both levels for the sustained workload
        (``workload_s4``) and the power virus (``virus_s4``), with each
@@ -114,12 +112,6 @@ that commit, and the SHA-256 of every file, so a copy can be checked with
    * - ``reports/vt_mix.txt``
      - Share of each Vt at each level and in the whole block.
 
-The constraints are read from the folder's root, because the mode files
-source the flow's constraints by their path under ``constraints``. Port
-delays are referred to the mean clock arrival at the registers through the
-sign-off command's SDC helper, so the files are read where that command is
-installed.
-
 The view writer drops every exception given with ``-to``. The views therefore
 keep the combinational arc from ``reg_rst_n`` to ``reg_ack``, at least
 450 ps in the slow view of ``make abstract-top``, which the block's own
@@ -129,6 +121,59 @@ A hand-off taken while a sign-off is running can leave out both sign-off
 reports with ``make handoff HANDOFF_WITHOUT_SIGNOFF=1``. The manifest then
 states that they are missing. ``make handoff-bad`` shows that the hand-off
 stops and copies nothing when the routed power summary is missing.
+
+Hand-off constraints
+====================
+
+Each level has one SDC for each mode, and each file reads on its own. It
+sources no other file and calls no procedure outside the timer.
+``make handoff-sdc`` writes the files from the project's constraints of the
+mode, read on the level's final layout at SS and FF, and keeps their text,
+comments and exceptions as they are. Two things change. The project's
+constraints ask the sign-off command's ``at_mean_arrival`` for the reference
+pin of each clock, and a hand-off file names the pin that it chose instead.
+That procedure also sets the clocks propagated once the trees are built, so
+each file does this itself. The branches that only the flow takes stay in
+the text and do nothing, because each file sets its mode's variables first.
+
+The port budgets count from the mean clock arrival at the registers, not
+from the clock pin of the block. Every input and output delay therefore
+names a reference pin, the clock pin of the register whose arrival lies
+nearest the mean of its tree at both corners. On the first full pass, for
+example, the partition's ``func`` file holds the line
+
+.. code-block:: tcl
+
+   set at_clk {-clock clk -reference_pin {u_pilot.pack[41]$_DFFE_PP_/CLK}}
+
+and gives every port delay with ``{*}$at_clk``. The top's files name a
+register of the top for ``clk`` and one for ``reg_clk``, because the
+partitions are timed through their views there. The partition's files name a
+register inside ``bsc_chain`` and apply when the partition is timed alone
+with its own netlist and SPEF. A reference pin belongs to the routed
+netlist, so each file fits only the netlist and SPEF of the same hand-off.
+
+The sign-off command reads the project's constraints in a session of its own
+for each corner and picks the register nearest the mean at that corner
+alone. A hand-off file keeps one register for both corners, so port paths
+can time slightly apart from the sign-off report. On the first full pass the
+``func`` files moved them by at most 3.7 ps against the project's
+constraints read one corner at a time, in the partition's setup at FF. At
+the top the largest move was 3.6 ps, in the hold of the outputs at FF.
+
+``make handoff-sdc`` checks every file before the hand-off takes it. The
+file is read alone on the routed netlist in a fresh session, and its worst
+setup and hold slack at SS and FF, over all paths and over the paths from
+the inputs and to the outputs, must be within 0.1 ps of those of the
+project's constraints. A warning while the file is read fails it, and so
+does a ``source``, a call of ``at_mean_arrival`` or a path into the sign-off
+command's folder. A warning of the first timing update that the project's
+constraints give as well is listed and not failed. At the top this is the
+timer's note that the case analysis on ``scan_en`` and ``scan_mode`` stops
+at the partitions' timing views, which keep the scan arcs.
+``make handoff-sdc-bad`` shows the check failing on the partition's ``func``
+file with the sign-off command's SDC file sourced again, 10 ps more setup
+uncertainty and a port that does not exist.
 
 Placing the block
 =================

@@ -39,6 +39,86 @@ $(TOP_ABSTRACT)/$(TOP_NAME)_%.lib: $(TOP)/abstract.sum
 	    | tee $(TOP_ABSTRACT)/$*.log
 
 # ---------------------------------------------------------------------------
+# Stand-alone constraints for the hand-off
+# The mode constraints of each level are read on its final layout, and the
+# reference pin that at_mean_arrival picks there for each port budget is
+# written out in place of the call. Each file is then read alone on the
+# routed netlist and must give the project's worst slacks at both corners.
+
+HANDOFF_SDC_DIR ?= $(BUILD)/handoff_sdc
+HANDOFF_SIGNOFF_TCL_DIR := /opt/signoff
+HANDOFF_SIGNOFF_TCL := $(HANDOFF_SIGNOFF_TCL_DIR)/sdc.tcl
+HANDOFF_SDC_THREADS := 4
+HANDOFF_SDC_MODES := func shift
+HANDOFF_SDC_CHAIN := $(foreach mode,$(HANDOFF_SDC_MODES),$(HANDOFF_SDC_DIR)/bsc_chain_$(mode).sdc)
+HANDOFF_SDC_TOP := $(foreach mode,$(HANDOFF_SDC_MODES),$(HANDOFF_SDC_DIR)/bsc_$(mode).sdc)
+HANDOFF_SDC_SCRIPTS := flow/handoff_sdc.py flow/handoff_sdc.tcl flow/chain/corners.tcl flow/top/corners.tcl \
+    flow/handoff.mk
+HANDOFF_SDC_RUN = $(PYTHON) flow/handoff_sdc.py --run "$(LAYOUT_RUN)" --signoff-tcl $(HANDOFF_SIGNOFF_TCL) \
+    --lefs $(LEFS) --libs-slow $(LIBS_SS) --libs-fast $(LIBS_FF)
+HANDOFF_SDC_CHAIN_LAYOUT = --top $(CHAIN_TOP) --db $(HANDOFF_CHAIN)/final.odb --spef $(HANDOFF_CHAIN)/final.spef \
+    --netlist $(HANDOFF_CHAIN)/final.v
+HANDOFF_SDC_TOP_LAYOUT = --top $(TOP_NAME) --db $(HANDOFF_TOP)/final.odb --spef $(HANDOFF_TOP)/final.spef \
+    --netlist $(HANDOFF_TOP)/final.v --chain-lef $(CHAIN_ABSTRACT)/bsc_chain.lef \
+    --chain-lib-slow $(CHAIN_ABSTRACT)/bsc_chain_slow.lib --chain-lib-fast $(CHAIN_ABSTRACT)/bsc_chain_fast.lib
+
+# The layouts and the partition's views are only checked here, never rebuilt
+HANDOFF_SDC_CHAIN_INPUTS = $(HANDOFF_CHAIN)/final.odb $(HANDOFF_CHAIN)/final.spef $(HANDOFF_CHAIN)/final.v
+HANDOFF_SDC_TOP_INPUTS = $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(HANDOFF_TOP)/final.v \
+    $(CHAIN_ABSTRACT)/bsc_chain.lef $(CHAIN_ABSTRACT)/bsc_chain_slow.lib $(CHAIN_ABSTRACT)/bsc_chain_fast.lib
+
+.PHONY: handoff-sdc handoff-sdc-bad
+
+handoff-sdc: $(HANDOFF_SDC_CHAIN) $(HANDOFF_SDC_TOP)
+
+$(HANDOFF_SDC_DIR)/bsc_chain.sum: FORCE
+	@for input in $(HANDOFF_SDC_CHAIN_INPUTS); do \
+	    test -f $$input || { echo "handoff-sdc: $$input is missing, run make finish-chain"; exit 1; }; \
+	done
+	@$(call checksum,$@,$(HANDOFF_SDC_CHAIN_INPUTS) constraints/bsc_chain.sdc \
+	    $(foreach mode,$(HANDOFF_SDC_MODES),constraints/bsc_chain_$(mode).sdc) $(HANDOFF_SDC_SCRIPTS) tools/tools.mk)
+
+$(HANDOFF_SDC_DIR)/bsc.sum: FORCE
+	@for input in $(HANDOFF_SDC_TOP_INPUTS); do \
+	    test -f $$input || { echo "handoff-sdc: $$input is missing, run make finish-top and abstract-chain"; \
+	    exit 1; }; \
+	done
+	@$(call checksum,$@,$(HANDOFF_SDC_TOP_INPUTS) constraints/bsc.sdc \
+	    $(foreach mode,$(HANDOFF_SDC_MODES),constraints/bsc_$(mode).sdc) $(HANDOFF_SDC_SCRIPTS) tools/tools.mk)
+
+$(HANDOFF_SDC_CHAIN) $(HANDOFF_SDC_TOP) handoff-sdc-bad: private THREADS := $(HANDOFF_SDC_THREADS)
+
+$(HANDOFF_SDC_CHAIN): $(HANDOFF_SDC_DIR)/bsc_chain_%.sdc: $(HANDOFF_SDC_DIR)/bsc_chain.sum
+	$(HANDOFF_SDC_RUN) $(HANDOFF_SDC_CHAIN_LAYOUT) --level $(CHAIN_TOP) --mode $* \
+	    --sdc constraints/bsc_chain_$*.sdc --work $(HANDOFF_SDC_DIR)/bsc_chain_$* --out $@
+
+$(HANDOFF_SDC_TOP): $(HANDOFF_SDC_DIR)/bsc_%.sdc: $(HANDOFF_SDC_DIR)/bsc.sum
+	$(HANDOFF_SDC_RUN) $(HANDOFF_SDC_TOP_LAYOUT) --level $(TOP_NAME) --mode $* \
+	    --sdc constraints/bsc_$*.sdc --work $(HANDOFF_SDC_DIR)/bsc_$* --out $@
+
+# The check must fail on the partition's func constraints with the sign-off
+# command's SDC file sourced again, 10 ps more setup uncertainty and a port
+# that does not exist
+HANDOFF_SDC_BAD := $(HANDOFF_SDC_DIR)/bad
+
+handoff-sdc-bad: $(HANDOFF_SDC_DIR)/bsc_chain_func.sdc
+	@mkdir -p $(HANDOFF_SDC_BAD)
+	@sed -e 's|^set at_clk .*|source $(HANDOFF_SIGNOFF_TCL)\nset at_clk [at_mean_arrival clk]|' \
+	    -e 's|^set_clock_uncertainty -setup 27 |set_clock_uncertainty -setup 37 |' \
+	    -e '$$a set_false_path -from [get_ports scan_nowhere]' $< > $(HANDOFF_SDC_BAD)/bsc_chain_func.sdc
+	@status=0; $(HANDOFF_SDC_RUN) $(HANDOFF_SDC_CHAIN_LAYOUT) --level $(CHAIN_TOP) --mode func \
+	    --sdc constraints/bsc_chain_func.sdc --work $(HANDOFF_SDC_BAD)/work \
+	    --given $(HANDOFF_SDC_BAD)/bsc_chain_func.sdc > $(HANDOFF_SDC_BAD)/check.log 2>&1 || status=$$?; \
+	cat $(HANDOFF_SDC_BAD)/check.log; \
+	if [ $$status -ne 1 ]; then echo "handoff-sdc-bad: expected exit 1, got $$status"; exit 1; fi; \
+	for expected in "sources a file: source $(HANDOFF_SIGNOFF_TCL)" "names at_mean_arrival: set at_clk" \
+	        "names $(HANDOFF_SIGNOFF_TCL_DIR): source" "setup slow: " "gives: [WARNING"; do \
+	    grep "^FAIL" $(HANDOFF_SDC_BAD)/check.log | grep -qF -- "$$expected" \
+	        || { echo "handoff-sdc-bad: missing: $$expected"; exit 1; }; \
+	done; \
+	echo "handoff-sdc-bad: the check failed as expected"
+
+# ---------------------------------------------------------------------------
 # Hand-off to chip integration
 # Every input is checked before anything is copied, and the set is gathered
 # in a folder of its own and moved in place at the end, so that a failed run
@@ -52,8 +132,6 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_IR ?= $(IR)
 HANDOFF_POWER ?= $(POWER_ROUTED)
 HANDOFF_REPORTS ?= $(REPORTS)
-HANDOFF_SDC := bsc.sdc bsc_func.sdc bsc_shift.sdc bsc_views.sdc bsc_chain.sdc bsc_chain_func.sdc \
-    bsc_chain_shift.sdc bsc_chain_views.sdc
 HANDOFF_IR_MAPS = $(foreach run,$(POWER_RUNS),$(foreach level,$(IR_LEVELS),$(foreach net,vdd vss,\
     $(run)_$(level)_$(net).png)))
 
@@ -76,7 +154,7 @@ HANDOFF_FILES = \
     $(foreach view,$(CHAIN_ABSTRACT_VIEWS),$(view):bsc_chain/$(notdir $(view)):abstract-chain) \
     flow/chain/pin_order.txt:bsc_chain/pin_order.txt:checkout \
     $(if $(HANDOFF_WITHOUT_SIGNOFF),,$(HANDOFF_SIGNOFF_FILES)) \
-    $(foreach sdc,$(HANDOFF_SDC),constraints/$(sdc):constraints/$(sdc):checkout) \
+    $(foreach sdc,$(HANDOFF_SDC_CHAIN) $(HANDOFF_SDC_TOP),$(sdc):constraints/$(notdir $(sdc)):handoff-sdc) \
     $(HANDOFF_IR)/summary.txt:ir/summary.txt:ir-maps \
     $(foreach map,$(HANDOFF_IR_MAPS),$(HANDOFF_IR)/$(map):ir/$(map):ir-maps) \
     $(HANDOFF_POWER)/summary.txt:power/summary.txt:power-routed \
@@ -86,7 +164,7 @@ HANDOFF_FILES = \
 
 .PHONY: handoff handoff-bad
 
-handoff: $(TOP_ABSTRACT_VIEWS)
+handoff: $(TOP_ABSTRACT_VIEWS) $(HANDOFF_SDC_CHAIN) $(HANDOFF_SDC_TOP)
 	@missing=0; for entry in $(HANDOFF_FILES); do \
 	    IFS=: read -r source destination target <<< "$$entry"; \
 	    if [ ! -f "$$source" ]; then \
