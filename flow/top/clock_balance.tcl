@@ -125,26 +125,37 @@ proc register_spread {clock} {
     expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}
 }
 
-# Spine register median of one clock, the balance target
-proc register_median {clock} {
+# The latest mean of the branches that drive partition pins alone
+proc latest_partition {clock} {
+    set latest 0.0
+    foreach branch [clock_branches $clock] {
+        lassign $branch buffer sinks
+        if {[llength [lsearch -all -index 1 $sinks 0]] == 0} {
+            set latest [expr {max($latest, [lindex [branch_figures $buffer $sinks] 0])}]
+        }
+    }
+    return $latest
+}
+
+# A quantile of the spine's register latencies of one clock (0.5 the median)
+proc register_quantile {clock share} {
     set latencies {}
     foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
         if {[get_property [get_cells -of_objects $pin] ref_name] ne "bsc_chain"} {
             lappend latencies [get_property $pin arrival_max_rise]
         }
     }
-    lindex [lsort -real $latencies] [expr {[llength $latencies] / 2}]
+    lindex [lsort -real $latencies] [expr {int($share * ([llength $latencies] - 1))}]
 }
 
 # The size, from the largest allowed down, that brings a branch's mean nearest
-# the target. The net is routed again after the choice, so a size must keep a
-# fifth of the slew aim in hand (one leaf's pin slew rose from 60 to 79 ps
-# with its new route), or not raise the slew where it is already above that.
+# the target, within the tree's slew aim at SS or the slew it has now where
+# that is higher. The aim holds sign-off's 60 ps at TT with room to spare.
 proc best_size {buffer sinks target largest} {
     global balance_sizes
     set chosen [[$buffer getMaster] getName]
     lassign [branch_figures $buffer $sinks] reached slew_now
-    set slew_limit [expr {max(0.8 * $::env(TOP_MAX_SLEW), $slew_now)}]
+    set slew_limit [expr {max($::env(TOP_MAX_SLEW), $slew_now)}]
     foreach size [lrange $balance_sizes [lsearch $balance_sizes $largest] end] {
         replace_cell [get_cells [$buffer getName]] [get_lib_cells */$size]
         lassign [branch_figures $buffer $sinks] mean slew
@@ -162,7 +173,7 @@ proc best_size {buffer sinks target largest} {
 # pins' buffers. The spine's own branches are sized only where asked, since
 # each move shifts the port budgets' reference register. Returns the resized
 # buffers.
-proc balance_branches {clock target first_sizes spine_too} {
+proc balance_branches {clock spine_target partition_target first_sizes spine_too} {
     global balance_tolerance balance_sizes
     set resized {}
     foreach branch [clock_branches $clock] {
@@ -171,6 +182,7 @@ proc balance_branches {clock target first_sizes spine_too} {
         if {!$partitions_only && !$spine_too} {
             continue
         }
+        set target [expr {$partitions_only ? $partition_target : $spine_target}]
         set mean [lindex [branch_figures $buffer $sinks] 0]
         if {abs($mean - $target) <= $balance_tolerance} {
             continue

@@ -92,13 +92,22 @@ foreach branch [clock_branches clk] {
     set buffer [lindex $branch 0]
     dict set first_sizes [$buffer getName] [[$buffer getMaster] getName]
 }
-set target [register_median clk]
-set spine_too [expr {[register_spread clk] > $spread_bound}]
-puts [format "eco: %d clock buffers of clk below the trunk, spine register median %.1f ps and spread %.1f ps at the slow corner" \
-    [dict size $first_sizes] $target [register_spread clk]]
+# The partitions can only be made later, so they meet the latest of them or
+# the spine, whichever is later. The spine's branches move only when its own
+# spread leaves the partitions less than 10 ps of the bound, and then towards
+# its upper quartile, or to half the bound below the partitions if that is
+# later.
+set spine_too [expr {[register_spread clk] > $spread_bound - 10.0}]
+set target [register_quantile clk [expr {$spine_too ? 0.75 : 0.5}]]
+set partition_target [expr {max($target, [latest_partition clk])}]
+if {$spine_too} {
+    set target [expr {max($target, $partition_target - $spread_bound / 2)}]
+}
+puts [format "eco: %d clock buffers of clk below the trunk, spine spread %.1f ps, targets %.1f ps (spine) and %.1f ps (partitions) at the slow corner" \
+    [dict size $first_sizes] [register_spread clk] $target $partition_target]
 global_route -start_incremental
 set touched {}
-foreach leaf [balance_branches clk $target $first_sizes $spine_too] {
+foreach leaf [balance_branches clk $target $partition_target $first_sizes $spine_too] {
     unset standing([$leaf getName])
     lappend touched [[[$leaf findITerm Y] getNet] getName]
 }
@@ -224,7 +233,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 set touched {}
-foreach leaf [balance_branches clk $target $first_sizes $spine_too] {
+foreach leaf [balance_branches clk $target $partition_target $first_sizes $spine_too] {
     unset standing([$leaf getName])
     lappend touched [[[$leaf findITerm Y] getNet] getName]
 }
