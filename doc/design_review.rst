@@ -9,7 +9,10 @@ which looked again at the solver's fit, the layer commit and the resets. Rows T1
 and T2 are weaknesses that testbench work found later. Rows F1 to F5 come from
 a review of the changes at RTL freeze (the partition's outline, the top's clock
 tree, hold repair and the IR hot-spot ECO), which read the requirements, the
-plan and the locked limits together with the first full pass's figures. Each
+plan and the locked limits together with the first full pass's figures.
+Rows G1 to G5 come from a review of two changes that closure made beyond that
+plan, the routed clock balance of the top and the hold repair; four more
+cases that it worked through did not hold. Each
 fix is now part of the specification (*Bolsena-BSC specification*) or of
 *Bolsena-BSC interface*.
 
@@ -267,3 +270,46 @@ covers the row. *Bolsena-BSC verification plan* describes both.
        top's ECO joins with vias, and both frozen tables list it.
      - The ECO's IR runs at both levels and the combined drop at 1.25
        times virus power; not run yet
+   * - G1
+     - serious
+     - The scan shift simulation ran on the placement netlists, while the
+       chains are stitched again after the clock tree: only 269 of the
+       partition's 6,534 scan flops kept their predecessor, so the chains of
+       the GDS were never shifted.
+     - The scan shift runs on the final netlists of both levels.
+     - ``make scan-sim`` on the final netlists (4 chains of 1,632 to 1,634
+       flops, 3,199, 3,198 and 1,280 at the top), and ``make scan-sim-bad``
+   * - G2
+     - minor
+     - The top's hold after global routing was said to be judged on the
+       placement's estimates, but the setup repair on the global routes
+       inserts hold buffers of its own on those routes.
+     - The specification and the run record now say so and count the cells
+       by stage (270 of the top's 910 come from that step).
+     - Run record *Closure at the locked outline*
+   * - G3
+     - minor
+     - The ECO's hold repair after the clock balance found no endpoint that
+       missed hold, and its cells pad endpoints that meet hold narrowly.
+     - The run record calls them padding; they stay, as they cost no setup.
+     - Run record *Closure at the locked outline*
+   * - G4
+     - minor
+     - A resized clock buffer's input net was said to keep its wires, but the
+       router takes off and reroutes the wires of the input nets it changes,
+       trunks included, so the spread after the ECO differs from its
+       estimate.
+     - The spread is judged on the final layout, by flat timing and the
+       layout report, which fail above 30 ps.
+     - ``make flat-timing``, ``make layout-report``
+   * - G5
+     - minor
+     - The ECO's slew guard (48 ps) is judged before the new route, and one
+       partition pin came out at 69.8 ps in the first layout at the outline.
+     - The guard is the tree's 60 ps aim at SS, or the branch's slew where
+       that is higher. Sign-off's clock slew check (60 ps at TT) covers the
+       register pins; no limit applies to the partition pins, whose worst
+       is 49.1 ps at SS in the final layout, and flat timing includes its
+       effect.
+     - Sign-off's clocks check; ``make layout-report`` (partition pins' worst
+       slew)

@@ -373,12 +373,17 @@ The registers of each clock at the top, the partitions' registers included,
 are held to a spread of 30 ps at SS. The partition clock pins are the one
 group kept apart on purpose: they come about 207 ps before the registers,
 which is the partition's own tree. The tree builder balances on estimated
-wires, and once routed the spine's two main branches came 15 ps apart and the
-partitions' registers 10 to 20 ps early. The top's ECO stage therefore sizes
-down the buffers that head early branches, on the extracted wires and in two
-rounds. Every buffer size shares the input pin bar, so only each resized
-buffer's own net is routed again. The flat timing script and the layout
-report measure the spread and fail above 30 ps.
+wires, and once routed its branches can come 15 ps apart, and the
+partitions' registers 10 to 20 ps early or late. The top's ECO stage sizes
+the buffers that head branches on the extracted wires, in two rounds, within
+the tree's 60 ps slew aim at SS. The buffers that drive partition pins are
+sized either way and meet the latest partition or the spine's target,
+whichever is later, because a partition pin's buffer can often only make it
+later. The spine's own branches move only when their spread leaves the
+partitions less than 10 ps of the bound, because each move shifts the
+register that the port budgets count from; they then go towards the spine's
+upper quartile or half the bound below the partitions. The flat timing
+script and the layout report measure the spread and fail above 30 ps.
 
 ``reg_clk`` has a small tree of its own at the west end of the spine, where
 the register file sits.
@@ -930,9 +935,12 @@ lengths.
 
 Hold is repaired after the clock tree and after global routing, with the
 kit's delay cells (HB1 to HB4) freed for hold repair alone, so that one cell
-can stand for a string of buffers. At the top, hold is judged on the
-placement's estimates at both steps, because the global routes price the
-spine's clock trunks 130 to 170 ps late. The run record *Closure at the
+can stand for a string of buffers. At the top, the hold repair after global
+routing is judged on the placement's estimates, because the global routes
+price the spine's clock trunks 130 to 170 ps late; the setup repair on the
+global routes still adds hold buffers of its own. On a routed path that then
+misses setup, the top's ECO stage makes the hold cells faster, as far as
+hold allows, and then sizes the path's logic. The run record *Closure at the
 locked outline* gives the counts before and after.
 
 ``scan_mode`` bypasses the reset synchronizers and holds the SRAMs' chip

@@ -202,3 +202,33 @@ records beside this table give the paths, causes and fixes.
      - 0
      - SIGNOFF PASS at both levels; IR 0.217% and 1.450%; every script passes
      - ``release.rst``, ``top_signoff.rst``
+   * - partition at the locked outline, scan stitched again, delay cells
+     - ``bsc_chain``
+     - GDS (flow)
+     - +32.9
+     - 0
+     - +8.5 at FF
+     - 0
+     - 0
+     - 83.808 x 167.616 um die, 53.0% at the floorplan stage, 414 hold cells (29.1 um2)
+     - ``closure.rst``
+   * - top, first layout at the outline (stitching fault in it)
+     - ``bsc``
+     - GDS (flow)
+     - +6.9, then +23.7 with hold on placement estimates
+     - 0
+     - +8.6 at FF
+     - 0
+     - 0
+     - clk spread 30.2 ps own, 36.9 ps flat; 15.0 and 28.3 ps after the routed balance
+     - ``closure.rst``
+   * - top at the outline, final flow
+     - ``bsc``
+     - GDS (flow, ECO stage)
+     - +12.2
+     - 0
+     - +8.7 at FF
+     - 0
+     - 0
+     - 750.464 x 204.660 um die, 910 hold cells (69.0 um2), clk spread 22.6 ps own, 37.2 ps flat
+     - ``closure.rst``
