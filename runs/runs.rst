@@ -204,10 +204,10 @@ records beside this table give the paths, causes and fixes.
      - ``release.rst``, ``top_signoff.rst``
    * - partition at the locked outline, scan stitched again, delay cells
      - ``bsc_chain``
-     - GDS (flow)
-     - +32.9
+     - GDS (flow), whole sign-off
+     - +32.9 (sign-off +38.2)
      - 0
-     - +8.5 at FF
+     - +8.5 at FF (sign-off +8.1)
      - 0
      - 0
      - 83.808 x 167.616 um die, 53.0% at the floorplan stage, 414 hold cells (29.1 um2)
@@ -222,7 +222,7 @@ records beside this table give the paths, causes and fixes.
      - 0
      - clk spread 30.2 ps own, 36.9 ps flat; 15.0 and 28.3 ps after the routed balance
      - ``closure.rst``
-   * - top at the outline, final flow
+   * - top at the outline, after the stitching fix, before the balance's two targets
      - ``bsc``
      - GDS (flow, ECO stage)
      - +12.2
@@ -230,5 +230,15 @@ records beside this table give the paths, causes and fixes.
      - +8.7 at FF
      - 0
      - 0
-     - 750.464 x 204.660 um die, 910 hold cells (69.0 um2), clk spread 22.6 ps own, 37.2 ps flat
+     - clk spread 22.6 ps own, 37.2 ps flat (partitions late)
+     - ``closure.rst``
+   * - top at the outline, final flow
+     - ``bsc``
+     - GDS (flow, ECO stage)
+     - +9.4
+     - 0
+     - +8.1 at FF
+     - 0
+     - 0
+     - 750.464 x 204.660 um die, 854 hold cells (65.7 um2), clk spread 13.2 ps own, 29.8 ps flat
      - ``closure.rst``
