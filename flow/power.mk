@@ -118,7 +118,7 @@ POWER_ROUTED_VIEWS = $(POWER_ROUTED_CHAIN_NETLIST) $(POWER_ROUTED_CHAIN_SPEF) $(
     $(POWER_ROUTED_TOP_SPEF)
 
 # The partition's sign-off report, for its own power figure
-POWER_SIGNOFF_REPORT = $(firstword $(wildcard $(BUILD)/signoff/chain_probe2/report.json \
+POWER_SIGNOFF_REPORT = $(firstword $(wildcard \
     $(BUILD)/signoff/bsc_chain/report.json))
 
 .PHONY: power-routed power-routed-bad
