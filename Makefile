@@ -271,7 +271,8 @@ ci: model-test bench-ci mutants-ci $(CI_TARGETS) early-ci
 # one after the other (the partition first, since the top's levels check reads
 # its report), then the project's own scripts. A failing step stops it.
 .PHONY: signoff-top
-signoff-top: $(TOP)/final.gds $(CHAIN_ABSTRACT_VIEWS) signoff-chain $(SRAM_POWER_VIEW)
+# The committed IR sources must be the layout's bumps before the top is judged
+signoff-top: $(TOP)/final.gds $(CHAIN_ABSTRACT_VIEWS) check-top-sources signoff-chain $(SRAM_POWER_VIEW)
 	mkdir -p $(BUILD)/signoff
 	time signoff run signoff/bsc.toml --out $(BUILD)/signoff/bsc -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(BUILD)/signoff/bsc.log
