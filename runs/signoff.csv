@@ -2,31 +2,31 @@ name,figure,value
 bsc,bench_commit_boundaries,2
 bsc,bench_latency_cycles,13
 bsc,bench_subcarriers_per_kcycle,1000
-bsc,cell_area_um2,5993.82
-bsc,core_area_um2,25588.6
-bsc,die_area_um2,144823
+bsc,cell_area_um2,5760.46
+bsc,core_area_um2,26100.1
+bsc,die_area_um2,153590
 bsc,excepted_endpoints,10466
 bsc,exceptions,8
-bsc,hold_slack_ns,0.006744
+bsc,hold_slack_ns,0.007737
 bsc,max_delays_ns,0.9
 bsc,period_ns,0.9042
-bsc,power_mw,156.973
-bsc,setup_slack_ns,0.014053
-bsc,synth_cells,28315
+bsc,power_mw,156.617
+bsc,setup_slack_ns,0.018614
+bsc,synth_cells,28233
 bsc,timed_endpoints,32334
-bsc,wire_length_um,458963
+bsc,wire_length_um,444344
 bsc_chain,bench_commit_boundaries,2
 bsc_chain,bench_latency_cycles,13
 bsc_chain,bench_subcarriers_per_kcycle,1000
-bsc_chain,cell_area_um2,4709.22
-bsc_chain,core_area_um2,12076.4
-bsc_chain,die_area_um2,13102.4
+bsc_chain,cell_area_um2,4479.89
+bsc_chain,core_area_um2,12962.9
+bsc_chain,die_area_um2,14047.6
 bsc_chain,excepted_endpoints,0
 bsc_chain,exceptions,1
-bsc_chain,hold_slack_ns,0.005015
+bsc_chain,hold_slack_ns,0.008104
 bsc_chain,period_ns,0.9042
-bsc_chain,power_mw,17.287
-bsc_chain,setup_slack_ns,0.035415
+bsc_chain,power_mw,17.3244
+bsc_chain,setup_slack_ns,0.038228
 bsc_chain,synth_cells,20359
 bsc_chain,timed_endpoints,27280
-bsc_chain,wire_length_um,166374
+bsc_chain,wire_length_um,172366
