@@ -1,6 +1,125 @@
 Release run from a clean checkout
 =================================
 
+Run from 49eb597, at the locked outline
+---------------------------------------
+
+``make -k signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit
+49eb597 beside the locked limits (so the lock check compared them and
+passed), with an empty ``build/`` and an empty home folder, and ended with
+exit 0 after 75 min 29 s. ``-k`` lets every script run even if one fails;
+none did. It rebuilt both levels from the RTL to GDS at the locked outline,
+the top's ECO stage included, ran the whole sign-off of the partition and
+then of the top, and then the project's own scripts. The layouts equal those
+of the working build (the final DEFs' sha256 agree), so the figures of the
+run record *Closure at the locked outline* hold for them.
+
+Three earlier starts of this run were stopped. The first (1e0a335) showed the
+scan stitching fault that the closure record describes (equiv and gatesim
+failed on the partition). The second (e4c2684) and third (5daf484) were
+stopped for the top's clock balance and, in the third, for sign-off's ir
+check, which found the committed bump sources still at the old die's
+positions: ``make sources-top`` rewrote them, and the top's sign-off now
+checks them first.
+
+The partition (16 min 3 s)::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS bsc_chain: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top (32 min 1 s)::
+
+    PASS  ir           2 of 2 items passed, 850 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS bsc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``bsc_chain``
+     - ``bsc``
+     - first full pass (partition, top)
+   * - setup slack at SS
+     - +38.2 ps
+     - +18.6 ps
+     - +35.4, +14.1 ps
+   * - hold slack at FF
+     - +8.1 ps
+     - +7.7 ps
+     - +5.0, +6.7 ps
+   * - die area (goal)
+     - 14,048 um2 (13,600 to 14,450)
+     - 153,590 um2 (at most 161,000)
+     - 13,102, 144,822 um2
+   * - IR drop at virus power, VDD / VSS
+     - 0.247% / 0.316% (0.4%)
+     - 1.522% / 1.321% (2.0%)
+     - 0.203% / 0.217%, 1.421% / 1.450%
+   * - power, sign-off's own run
+     - 17.32 mW
+     - 156.62 mW, the partitions included
+     - 17.29, 156.97 mW
+   * - clock skew at the registers
+     - 14.3 ps
+     - 21.3 ps
+     - 12.4, 15.7 ps
+   * - mutants caught, all / control
+     - 29 of 30 / 17 of 20
+     - 28 of 30 / 17 of 20
+     - the same
+   * - coverage, lines / branches
+     - 99.1% / 99.2%
+     - 98.9% / 98.5%
+     - the same
+
+Every slack grew. The partition gained hold from the scan chains stitched in
+the tree's order, and the top gained setup from hold cells that no longer sit
+on its critical paths; flat setup shrank by 2 ps (below). The partition's VSS
+drop rose from 0.217% to 0.316%, at a clock leaf buffer as before
+(clkbuf_leaf_78_clk); the cause was not analysed here, and the IR hot-spot
+ECO is to take it up.
+
+Own scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - scan shift simulation, final netlists
+     - every chain of both levels shifts its pattern intact
+   * - four-state reset simulation
+     - no control output unknown after reset, at both levels
+   * - power estimate, synthesized netlists
+     - ratio 1.258
+   * - routed power, gate-level activity (2,048-cycle windows)
+     - virus 98.97 mW against 75.47 mW of standard cells, ratio 1.311
+   * - IR maps at virus power
+     - partition 0.31% / 0.44%, top 1.67% / 1.54% (VDD / VSS); the
+       partition's VSS map is over its 0.4% share, and the script reports it
+       without failing, as sign-off judges IR (listed in ``signoff/pending``)
+   * - flat timing
+     - setup +9.4 ps (func, SS), hold +7.8 ps (FF), clk spread 29.8 ps
+   * - Vt mix
+     - SLVT 11.1% of the partition, 10.7% of the top's own cells, 11.0% of
+       the block's 222,808 cells
+   * - layout report
+     - partition 53.0% at the floorplan, 56.2% routed; spine's clk spread
+       13.2 ps, flat 29.8 ps
+   * - hand-off
+     - 35 files under ``build/handoff`` with their manifest, the constraints
+       among them stand-alone
+
+``make combined-ir`` then ran in the same clone on the run's reports and
+maps: at 1.25 times virus power the block drops 2.47% on VDD and 2.47% on
+VSS (map figures, above sign-off's), 2.15% and 2.11% for the sustained
+workload, all within 3%. Not run: the sign-off command's ``--release`` bars.
+
+First full pass, from 904e02c
+-----------------------------
+
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit
 904e02c, with an empty ``build/`` and an empty home folder. It rebuilt both
 levels from the RTL to GDS, the top's ECO stage included, ran the whole
@@ -10,7 +129,7 @@ check printed N/A there; the limits in ``signoff/`` are the locked ones, and
 the lock check passes in the working checkout.
 
 Sign-off
---------
+~~~~~~~~
 
 The partition (20 min 36 s)::
 
@@ -68,7 +187,7 @@ started, and every timing and power check ended with an error on the missing
 file. The top's sign-off target now waits for all three views.
 
 Own scripts
------------
+~~~~~~~~~~~
 
 Every script passed, and ``make signoff`` ended with exit 0 after 86 min
 35 s:
