@@ -277,7 +277,8 @@ signoff-top: $(TOP)/final.gds $(CHAIN_ABSTRACT_VIEWS) check-top-sources signoff-
 	time signoff run signoff/bsc.toml --out $(BUILD)/signoff/bsc -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(BUILD)/signoff/bsc.log
 
-signoff: signoff-top scan-sim reset-sim power-estimate power-routed ir-maps flat-timing vt-mix layout-report handoff
+signoff: signoff-top scan-sim reset-sim power-estimate power-routed ir-maps combined-ir flat-timing vt-mix \
+    layout-report handoff
 
 clean-chain:
 	rm -rf $(CHAIN)

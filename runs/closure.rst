@@ -6,11 +6,11 @@ to 14,450 um2 for the partition and at most 161,000 um2 for the top. This
 record covers the four changes that came with it: the partition's outline,
 hold repair at its cause, the top's clock tree and its spread, and the
 closure of both levels again. The flow runs below were made in the working
-checkout between commits 5fc0f59 and 5daf484, one stage after the other at 8
+checkout between commits 5fc0f59 and 49eb597, one stage after the other at 8
 threads (partition) and 4 threads (top). The layouts are deterministic at a
 fixed thread count, so the release run from a clean checkout of e4c2684
 rebuilt the same databases (*Release run from a clean checkout*, the run
-from 5daf484). The
+from 49eb597). The
 figures below are those of the final layouts unless a column says otherwise.
 
 Partition outline

@@ -242,3 +242,13 @@ records beside this table give the paths, causes and fixes.
      - 0
      - 750.464 x 204.660 um die, 854 hold cells (65.7 um2), clk spread 13.2 ps own, 29.8 ps flat
      - ``closure.rst``
+   * - ``make -k signoff`` from a clean checkout of 49eb597
+     - both levels
+     - GDS, whole sign-off of both levels, own scripts
+     - +38.2 partition, +18.6 top; flat +9.4
+     - 0
+     - +8.1 partition, +7.7 top, flat +7.8 at FF
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels; IR 0.316% and 1.522%; combined 2.47% at 1.25 times virus power; every script passes
+     - ``release.rst``, ``closure.rst``
