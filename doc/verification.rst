@@ -218,20 +218,23 @@ the failure.
    * - script
      - what it checks
      - bad input
-   * - partition floorplan check (``make check-chain``)
-     - Utilization, SRAM halos, all ports on the north edge, SRAM
+   * - partition floorplan check (``make check-chain``, and
+       ``make check-chain-final`` on the final layout)
+     - Floorplan-stage utilization of 52.5 to 53.5% and a 1:2 die,
+       utilization, SRAM halos, all ports on the north edge, SRAM
        orientation (west column MY, east R0, flush, at the south end),
        routing layers M1 to M6, every flop but synchronizer stages a scan
-       flop.
-     - a placed partition with a pin on the west edge
+       flop, every chain whole.
+     - a placed partition with a square die, a pin on the west edge and a
+       low utilization
    * - top floorplan check
      - Pin sides, and pin order against the committed pin-order file,
        partition placement and orientation, channels of at most 10 um,
        signals on M2 to M7, supply straps on M7 to M9.
      - a top with two FFT pins swapped
    * - scan shift simulation
-     - A pattern shifted through each of the 35 chains of the stitched
-       netlist in ``shift`` comes out intact after the chain's length.
+     - A pattern shifted through each of the 35 chains of the final netlists
+       in ``shift`` comes out intact after the chain's length.
      - a netlist with one chain broken
    * - four-state reset simulation
      - From an all-unknown start, both resets at their minimum lengths leave
@@ -242,9 +245,12 @@ the failure.
      - The top and the eight partitions timed together, each partition with
        its own routed netlist and parasitics, in both modes at both corners;
        fails on a negative slack, a partition that is not linked, a
-       constraint warning or more than 1% of nets without parasitics.
+       constraint warning, more than 1% of nets without parasitics, or a
+       spread of a clock's registers (the top's and the partitions'
+       together) over 30 ps at SS.
      - a top netlist without ``u_chain5`` and a constraint file with a
-       950 ps setup uncertainty and a pin that does not exist
+       950 ps setup uncertainty, a pin that does not exist and a 50 ps wire
+       on one register's clock pin
    * - power ratio (``make power-estimate``, ``make power-routed``)
      - Standard-cell power of the virus at least 1.20 times that of the
        sustained workload, on the synthesized netlists and on the routed
@@ -259,9 +265,24 @@ the failure.
      - a partition netlist with every LVT cell mapped to SLVT
    * - layout report (``make layout-report``)
      - Utilization at floorplan, placement and the end, clock latency and
-       skew at both levels, and the slew at every clock pin; fails where
+       skew at both levels with the partition pins kept apart, and the slew
+       at every clock pin; fails above 30 ps of spread of the top's
+       registers of a clock, its own or flat with the partitions', and where
        the constraints set a clock-path slew limit, which it does not judge.
-     - a partition SPEF cut after its header, and a clock-path slew limit
+     - a partition SPEF cut after its header, a clock-path slew limit and a
+       flat summary with one partition register 50 ps later
+   * - combined IR drop (``make combined-ir``)
+     - The partition's worst drop plus the top's on each rail, for both
+       workloads, times 1.25, at most 3%; the larger of sign-off's and the
+       map's figure of each level.
+     - the top's drop raised over the sum, and missing or unreadable maps
+       and reports
+   * - hand-off constraints (``make handoff-sdc``)
+     - Each level's mode SDC with its reference pins written out sources
+       nothing, names no helper, reads back without warnings and gives the
+       project's worst slacks within 0.1 ps.
+     - a partition SDC that sources the helper again, with more setup
+       uncertainty and a port that does not exist
    * - bump sources
      - The IR source points lie on the M9 straps of their own rail, under
        the footprints of that rail's bumps.
