@@ -2,7 +2,7 @@ Bolsena-BSC integration notes
 =============================
 
 Bolsena-BSC (``bsc``) is handed to chip integration as a hard block of
-735.8 x 196.8 um in ASAP7. It abuts the FFT and the equalizer on its north edge
+750.464 x 204.660 um in ASAP7. It abuts the FFT and the equalizer on its north edge
 and takes its register port and test pins on its west edge. The modem has
 two of them, each with its own ports, register port and test pins. Inside,
 the block holds a spine of top-level logic along the north edge and eight
@@ -240,8 +240,11 @@ Power
 =====
 
 The block has one supply net, VDD, and one ground net, VSS, both reached on
-its M9 straps. It is signed off at SS, 0.63 V. Under the power virus the
-block draws an estimated 190 to 230 mW, of which the 32 SRAMs count 80 mW.
+its M9 straps. It is timed at SS, 0.63 V. Under the power virus the block
+draws about 157 mW in sign-off's own power run (the eight partitions at
+17.3 mW each, the 32 SRAMs counted at 2.5 mW each), and its routed
+standard cells 99 mW in the gate-level virus window at TT (run record
+*Release run from a clean checkout*).
 The specification, section Power grid and IR drop, gives the drop budget,
 which leaves the chip's package and bumps outside the block.
 
