@@ -279,9 +279,9 @@ the failure.
        and reports
    * - hand-off constraints (``make handoff-sdc``)
      - Each level's mode SDC with its reference pins written out sources
-       nothing, names no helper, reads back without warnings and gives the
+       nothing, names no file of the sign-off command, reads back without warnings and gives the
        project's worst slacks within 0.1 ps.
-     - a partition SDC that sources the helper again, with more setup
+     - a partition SDC that sources the sign-off command's SDC file again, with more setup
        uncertainty and a port that does not exist
    * - bump sources
      - The IR source points lie on the M9 straps of their own rail, under
