@@ -105,6 +105,7 @@ include tools/power_sim.mk
 POWER_ROUTED := $(POWER)/routed
 POWER_GATE := $(POWER)/gate
 POWER_GATE_SAIFS = $(foreach run,$(POWER_RUNS),$(POWER_GATE)/$(run).saif)
+POWER_GATE_WINDOWS = $(foreach run,$(POWER_RUNS),$(POWER_GATE)/$(run)_window.txt)
 POWER_GATE_THREADS := 2
 POWER_ROUTED_REPORTS = $(foreach run,$(POWER_RUNS),$(POWER_ROUTED)/$(run)_power.log)
 POWER_PARTITIONS := 8
@@ -122,7 +123,7 @@ POWER_SIGNOFF_REPORT = $(firstword $(wildcard \
     $(BUILD)/signoff/bsc_chain/report.json))
 
 .PHONY: power-routed power-routed-bad
-.SECONDARY: $(POWER_GATE_SAIFS) $(POWER_ROUTED_REPORTS)
+.SECONDARY: $(POWER_GATE_SAIFS) $(POWER_GATE_WINDOWS) $(POWER_ROUTED_REPORTS)
 
 power-routed:
 	$(MAKE) --no-print-directory -j 2 $(POWER_ROUTED_REPORTS)
@@ -160,21 +161,37 @@ $(POWER_GATE)/obj/sim: $(POWER_GATE)/inputs.sum
 	    $(SIM_GATE_BUILD)))) > $(POWER_GATE)/build.log 2>&1 || { tail -20 $(POWER_GATE)/build.log; \
 	    echo "power: the gate-level build failed"; exit 1; }
 
-# The simulator's SAIF is cut to the window and the raw one deleted. Tracing
-# every pin slows the run to about seven cycles a second, so the window is
-# cut to the first quarter of the symbol rather than take 20 minutes a run.
-POWER_GATE_CYCLES := 2048
+# Tracing every pin slows the run to about seven cycles a second, so each
+# window holds half a symbol and a run takes 10 to 15 minutes.
+POWER_GATE_CYCLES := 4096
 
-$(POWER_GATE_SAIFS): $(POWER_GATE)/%.saif: $(POWER_GATE)/obj/sim flow/power/gate_activity.py flow/power/activity.py
+# Start of each window in clk cycles after the first accepted transfer of its
+# symbol. The workload's first half symbol holds 464 guard bins of 2,048 on
+# each carrier, the symbol's own share. The virus window starts just after its
+# residual reads begin (cycle 962), so it holds 4,096 of their 5,247 cycles,
+# the layer arm write at cycle 1,535 and none of the solver's idle tail.
+POWER_GATE_OFFSET_$(POWER_SUSTAINED) := 0
+POWER_GATE_OFFSET_$(POWER_VIRUS) := 1024
+
+# A window is rewritten only when it changes, so that a new one reruns its
+# simulation
+$(POWER_GATE)/%_window.txt: FORCE
+	@mkdir -p $(@D); echo "symbol $(word 2,$(subst _s, ,$*)) offset $(POWER_GATE_OFFSET_$*) cycles $(POWER_GATE_CYCLES)" \
+	    > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The simulator's SAIF is cut to the window and the raw one deleted
+$(POWER_GATE_SAIFS): $(POWER_GATE)/%.saif: $(POWER_GATE)/obj/sim $(POWER_GATE)/%_window.txt flow/power/gate_activity.py \
+    flow/power/activity.py
 	status=0; $(subst @DIR@,$(POWER_GATE)/obj,$(SIM_GATE_RUN)) +dump=$(POWER_GATE)/$*_raw.saif \
 	    +test=$(word 1,$(subst _s, ,$*)) +window_symbol=$(word 2,$(subst _s, ,$*)) \
-	    +window_cycles=$(POWER_GATE_CYCLES) > $(POWER_GATE)/$*_sim.log 2>&1 || status=$$?; \
-	    echo "simulator exit $$status" >> $(POWER_GATE)/$*_sim.log
+	    +window_offset=$(POWER_GATE_OFFSET_$*) +window_cycles=$(POWER_GATE_CYCLES) \
+	    > $(POWER_GATE)/$*_sim.log 2>&1 || status=$$?; echo "simulator exit $$status" >> $(POWER_GATE)/$*_sim.log
 	@grep -q '^POWER WINDOW END' $(POWER_GATE)/$*_sim.log || { tail -5 $(POWER_GATE)/$*_sim.log; \
 	    echo "power: run $* ended before its window closed"; exit 1; }
 	$(PYTHON) flow/power/gate_activity.py --raw $(POWER_GATE)/$*_raw.saif --log $(POWER_GATE)/$*_sim.log \
-	    --netlist $(CHAIN_TOP)=$(POWER_ROUTED_CHAIN_NETLIST) --netlist $(TOP_NAME)=$(POWER_ROUTED_TOP_NETLIST) \
-	    --scope $(POWER_SCOPE) --saif $@ --summary $(POWER_GATE)/$*_activity.json
+	    --offset $(POWER_GATE_OFFSET_$*) --netlist $(CHAIN_TOP)=$(POWER_ROUTED_CHAIN_NETLIST) \
+	    --netlist $(TOP_NAME)=$(POWER_ROUTED_TOP_NETLIST) --scope $(POWER_SCOPE) --saif $@ \
+	    --summary $(POWER_GATE)/$*_activity.json
 	rm -f $(POWER_GATE)/$*_raw.saif
 
 # Power with the clock trees propagated and each partition's wires read once
@@ -192,8 +209,9 @@ $(POWER_ROUTED_REPORTS): $(POWER_ROUTED)/%_power.log: $(POWER_GATE)/%.saif flow/
 	@grep -q '^instance powers written ' $@ || { echo "power: no power report for $*"; exit 1; }
 
 # The routed power run must stop on a missing run, on two equal reports, on
-# activity read one level too high, and on a dump that leaves out the
-# partitions, so that too few pins are annotated
+# a window opened at another offset than its run asks for, on activity read
+# one level too high, and on a dump that leaves out the partitions, so that
+# too few pins are annotated
 POWER_ROUTED_BAD := $(POWER)/routed_bad
 
 power-routed-bad: $(POWER_ROUTED)/$(POWER_SUSTAINED)_power.log
@@ -209,6 +227,14 @@ power-routed-bad: $(POWER_ROUTED)/$(POWER_SUSTAINED)_power.log
 	    --partitions $(POWER_PARTITIONS) --sram-cell fakeram_256x64 > $(POWER_ROUTED_BAD)/equal.log 2>&1; then \
 	    echo "power-routed-bad: two equal reports passed"; exit 1; fi
 	@grep -F "power: the virus draws 1.000 times" $(POWER_ROUTED_BAD)/equal.log
+	@if $(PYTHON) flow/power/gate_activity.py --raw $(POWER_ROUTED_BAD)/offset_raw.saif \
+	    --log $(POWER_GATE)/$(POWER_SUSTAINED)_sim.log --offset $$(($(POWER_GATE_OFFSET_$(POWER_SUSTAINED)) + 1)) \
+	    --netlist $(CHAIN_TOP)=$(POWER_ROUTED_CHAIN_NETLIST) --netlist $(TOP_NAME)=$(POWER_ROUTED_TOP_NETLIST) \
+	    --scope $(POWER_SCOPE) --saif $(POWER_ROUTED_BAD)/offset.saif --summary $(POWER_ROUTED_BAD)/offset.json \
+	    > $(POWER_ROUTED_BAD)/offset.log 2>&1; then \
+	    echo "power-routed-bad: a window at another offset passed"; exit 1; fi
+	@grep -E "^activity: .* the window opens [0-9]+ cycles into symbol tag [0-9]+, expected [0-9]+$$" \
+	    $(POWER_ROUTED_BAD)/offset.log
 	@cp -p $(POWER_GATE)/$(POWER_SUSTAINED).saif $(POWER_ROUTED_BAD)/scope/
 	@if $(MAKE) --no-print-directory POWER_GATE=$(POWER_ROUTED_BAD)/scope POWER_ROUTED=$(POWER_ROUTED_BAD)/scope \
 	    POWER_SCOPE=bsc_power_tb/tb -o $(POWER_ROUTED_BAD)/scope/$(POWER_SUSTAINED).saif \

@@ -23,7 +23,7 @@ STATE_LIKE = re.compile(r"DFF|DHL|DLL|SDF|ICG|LATCH", re.IGNORECASE)
 MACRO_OUTPUTS = {"fakeram_256x64": ("rd_out", 64)}
 SYNTH_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 SIGNAL = re.compile(r"^([^\[\]]+)((?:\[\d+\])*)$")
-WINDOW_START = re.compile(r"^POWER WINDOW START ([\d.]+) ns symbol (\d+)")
+WINDOW_START = re.compile(r"^POWER WINDOW START ([\d.]+) ns symbol (\d+)(?: offset (\d+))?")
 WINDOW_END = re.compile(r"^POWER WINDOW END ([\d.]+) ns cycles (\d+)")
 SIM_EXIT = re.compile(r"^simulator exit (\d+)")
 BENCH_ERROR = re.compile(r"^ERROR")
@@ -41,7 +41,7 @@ def read_window(log):
         if match := SIM_EXIT.match(line):
             status = int(match.group(1))
         elif match := WINDOW_START.match(line):
-            start = (float(match.group(1)), int(match.group(2)))
+            start = (float(match.group(1)), int(match.group(2)), int(match.group(3) or 0))
         elif match := WINDOW_END.match(line):
             end = (float(match.group(1)), int(match.group(2)))
         elif BENCH_ERROR.match(line) and end is None:
@@ -50,7 +50,7 @@ def read_window(log):
         fail(f"{log}: the run never reached its window (no POWER WINDOW START)")
     if end is None:
         fail(f"{log}: the run ended inside its window (no POWER WINDOW END)")
-    return {"start_ns": start[0], "end_ns": end[0], "symbol": start[1], "cycles": end[1],
+    return {"start_ns": start[0], "end_ns": end[0], "symbol": start[1], "offset": start[2], "cycles": end[1],
             "bench_errors": errors, "simulator_exit": status}
 
 

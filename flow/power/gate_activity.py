@@ -21,6 +21,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--raw", required=True, type=Path, help="the simulator's SAIF, from time zero")
     parser.add_argument("--log", required=True, help="simulation log with the window lines")
+    parser.add_argument("--offset", required=True, type=int,
+                        help="clk cycles from the symbol's first transfer to the window's start")
     parser.add_argument("--netlist", action="append", required=True, metavar="MODULE=FILE")
     parser.add_argument("--scope", required=True, help="the design's instance, with / between levels")
     parser.add_argument("--saif", required=True, type=Path)
@@ -30,6 +32,9 @@ def main():
     window = read_window(args.log)
     if window["simulator_exit"] != 0:
         fail(f"{args.log}: the simulator exited with {window['simulator_exit']}")
+    if window["offset"] != args.offset:
+        fail(f"{args.log}: the window opens {window['offset']} cycles into symbol tag {window['symbol']}, "
+             f"expected {args.offset}")
     if not args.raw.exists():
         fail(f"{args.raw}: the simulator wrote no SAIF")
     scope = args.scope.split("/")
@@ -100,7 +105,8 @@ def main():
         "toggles_per_net_cycle": toggles / design_nets / cycles if design_nets else 0.0,
     }
     args.summary.write_text(json.dumps(summary, indent=2) + "\n")
-    print(f"activity: window {cycles} cycles from {window['start_ns']:.3f} ns (symbol {window['symbol']}), "
+    print(f"activity: window {cycles} cycles from {window['start_ns']:.3f} ns ({window['offset']} cycles into "
+          f"symbol tag {window['symbol']}), "
           f"{design_nets} signals under {args.scope}, {unknown} of them unknown for part of the window, "
           f"{summary['toggles_per_net_cycle']:.4f} toggles per signal and cycle")
 

@@ -162,8 +162,9 @@ def main():
         window = activity["window"]
         sram_power = [sram[3] for sram in result["srams"]]
         totals = [level_total(result["levels"][name])[3] for name in partitions]
-        print(f"{run}: window {window['cycles']} cycles from {window['start_ns']:.3f} ns (symbol tag "
-              f"{window['symbol']}), bench errors before its end {window['bench_errors']}, "
+        print(f"{run}: window of {window['cycles']} cycles from {window['start_ns']:.3f} ns, cycles "
+              f"{window['offset']} to {window['offset'] + window['cycles']} after the first transfer of symbol tag "
+              f"{window['symbol']}, bench errors before its end {window['bench_errors']}, "
               f"simulator exit {window['simulator_exit']}")
         print(f"{run}: pins annotated {done} of {listed} ({100 * done / listed:.2f}%), "
               f"{activity['design_nets']} signals in the run, {activity['design_nets_unknown']} unknown for part "
