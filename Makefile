@@ -242,6 +242,8 @@ CI_TARGETS := ci-chain
 -include flow/power.mk
 -include flow/reports.mk
 -include flow/handoff.mk
+-include flow/eco/chain.mk
+-include flow/eco/top.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration: the model's tests, the sign-off command's design,

@@ -183,7 +183,7 @@ $(TOP)/final.gds: $(TOP)/gds.sum $(TOP)/final.odb $(CHAIN_GDS)
 # Sign-off's IR sources, one set of points along each M9 strap under each
 # bump. sources-top rewrites them in the sign-off configuration, and
 # check-top-sources fails while the committed ones differ from the layout's.
-TOP_SIGNOFF := signoff/bsc.toml
+TOP_SIGNOFF := signoff/bsc.common.toml
 
 sources-top: $(TOP)/final.odb
 	$(PYTHON) flow/bumps.py --def $(TOP)/final.def --config $(TOP_SIGNOFF)
