@@ -45,6 +45,10 @@ checksum = mkdir -p $(dir $1); { sha256sum $2; echo "$(LIBS_SS) $(DONT_USE)"; } 
 # Chain partition
 
 CHAIN := $(BUILD)/bsc_chain
+
+# IR hot-spot ECO databases of both levels (flow/eco/)
+CHAIN_ECO := $(BUILD)/bsc_chain_eco
+TOP_ECO := $(BUILD)/bsc_eco
 CHAIN_TOP := bsc_chain
 CHAIN_SDC := constraints/bsc_chain.sdc
 CHAIN_RTL = $(shell $(PYTHON) flow/rtl_files.py $(CHAIN_TOP) --package bsc_pkg.sv)
@@ -244,6 +248,7 @@ CI_TARGETS := ci-chain
 -include flow/handoff.mk
 -include flow/eco/chain.mk
 -include flow/eco/top.mk
+-include flow/eco/signoff.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration: the model's tests, the sign-off command's design,
@@ -279,8 +284,8 @@ signoff-top: $(TOP)/final.gds $(CHAIN_ABSTRACT_VIEWS) check-top-sources signoff-
 	time signoff run signoff/bsc.toml --out $(BUILD)/signoff/bsc -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(BUILD)/signoff/bsc.log
 
-signoff: signoff-top scan-sim reset-sim power-estimate power-routed ir-maps combined-ir flat-timing vt-mix \
-    layout-report handoff
+signoff: signoff-top signoff-top-eco scan-sim reset-sim power-estimate power-routed ir-maps combined-ir \
+    ir-maps-eco combined-ir-eco flat-timing flat-timing-eco vt-mix layout-report handoff
 
 clean-chain:
 	rm -rf $(CHAIN)

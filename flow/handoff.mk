@@ -1,10 +1,19 @@
 # Views of the whole block and the hand-off to chip integration
 
 # ---------------------------------------------------------------------------
+# The hand-off is taken from the IR hot-spot ECO databases of both levels
+
+HANDOFF_TOP ?= $(TOP_ECO)
+HANDOFF_CHAIN ?= $(CHAIN_ECO)
+HANDOFF_CHAIN_ABSTRACT ?= $(HANDOFF_CHAIN)/abstract
+HANDOFF_CHAIN_VIEWS := $(HANDOFF_CHAIN_ABSTRACT)/$(CHAIN_TOP).lef $(foreach corner,slow fast typical,\
+    $(HANDOFF_CHAIN_ABSTRACT)/$(CHAIN_TOP)_$(corner).lib)
+
+# ---------------------------------------------------------------------------
 # Views of the whole block for the chip: the LEF and one Liberty view for
 # each corner, each written in a session of its own
 
-TOP_ABSTRACT := $(TOP)/abstract
+TOP_ABSTRACT := $(HANDOFF_TOP)/abstract
 TOP_ABSTRACT_VIEWS := $(TOP_ABSTRACT)/$(TOP_NAME).lef $(foreach corner,slow fast typical,\
     $(TOP_ABSTRACT)/$(TOP_NAME)_$(corner).lib)
 TOP_ABSTRACT_SCRIPTS := flow/top/abstract.tcl flow/chain/read_design.tcl constraints/bsc_views.sdc $(TOP_SDC) \
@@ -12,30 +21,31 @@ TOP_ABSTRACT_SCRIPTS := flow/top/abstract.tcl flow/chain/read_design.tcl constra
 
 # The final layout and the partition views are named by their full path and
 # only checked here, so that writing the views never reruns either layout
-TOP_ABSTRACT_INPUTS = $(abspath $(TOP)/final.odb $(TOP)/final.spef $(CHAIN_ABSTRACT)/bsc_chain.lef \
-    $(foreach corner,slow fast typical,$(CHAIN_ABSTRACT)/bsc_chain_$(corner).lib))
+TOP_ABSTRACT_INPUTS = $(abspath $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(HANDOFF_CHAIN_VIEWS))
 
 .PHONY: abstract-top
 abstract-top: $(TOP_ABSTRACT_VIEWS)
 
-$(TOP)/abstract.sum: FORCE
+$(TOP_ABSTRACT).sum: FORCE
 	@for input in $(TOP_ABSTRACT_INPUTS); do \
-	    test -f $$input || { echo "abstract-top: $$input is missing, run make finish-top and abstract-chain"; \
+	    test -f $$input || { echo "abstract-top: $$input is missing, run make eco-top and abstract-chain-eco"; \
 	    exit 1; }; \
 	done
 	@$(call checksum,$@,$(TOP_ABSTRACT_INPUTS) $(TOP_ABSTRACT_SCRIPTS) tools/tools.mk)
 
 $(TOP_ABSTRACT_VIEWS): private THREADS := $(TOP_THREADS)
 
-$(TOP_ABSTRACT)/$(TOP_NAME).lef: $(TOP)/abstract.sum
+$(TOP_ABSTRACT)/$(TOP_NAME).lef: $(TOP_ABSTRACT).sum
 	mkdir -p $(@D)
-	time LEFS="$(LEFS) $(CHAIN_ABSTRACT)/bsc_chain.lef" LIBS="$(LIBS_SS) $(CHAIN_ABSTRACT)/bsc_chain_slow.lib" \
-	    OUT=$(TOP) VIEW=lef VIEW_FILE=$@ $(LAYOUT_RUN) flow/top/abstract.tcl 2>&1 | tee $(TOP_ABSTRACT)/lef.log
+	time LEFS="$(LEFS) $(HANDOFF_CHAIN_ABSTRACT)/bsc_chain.lef" \
+	    LIBS="$(LIBS_SS) $(HANDOFF_CHAIN_ABSTRACT)/bsc_chain_slow.lib" OUT=$(HANDOFF_TOP) VIEW=lef VIEW_FILE=$@ \
+	    $(LAYOUT_RUN) flow/top/abstract.tcl 2>&1 | tee $(TOP_ABSTRACT)/lef.log
 
-$(TOP_ABSTRACT)/$(TOP_NAME)_%.lib: $(TOP)/abstract.sum
+$(TOP_ABSTRACT)/$(TOP_NAME)_%.lib: $(TOP_ABSTRACT).sum
 	mkdir -p $(@D)
-	time LEFS="$(LEFS) $(CHAIN_ABSTRACT)/bsc_chain.lef" LIBS="$(VIEW_LIBS_$*) $(CHAIN_ABSTRACT)/bsc_chain_$*.lib" \
-	    SDC=constraints/bsc_views.sdc OUT=$(TOP) VIEW=$* VIEW_FILE=$@ $(LAYOUT_RUN) flow/top/abstract.tcl 2>&1 \
+	time LEFS="$(LEFS) $(HANDOFF_CHAIN_ABSTRACT)/bsc_chain.lef" \
+	    LIBS="$(VIEW_LIBS_$*) $(HANDOFF_CHAIN_ABSTRACT)/bsc_chain_$*.lib" \
+	    SDC=constraints/bsc_views.sdc OUT=$(HANDOFF_TOP) VIEW=$* VIEW_FILE=$@ $(LAYOUT_RUN) flow/top/abstract.tcl 2>&1 \
 	    | tee $(TOP_ABSTRACT)/$*.log
 
 # ---------------------------------------------------------------------------
@@ -59,13 +69,15 @@ HANDOFF_SDC_RUN = $(PYTHON) flow/handoff_sdc.py --run "$(LAYOUT_RUN)" --signoff-
 HANDOFF_SDC_CHAIN_LAYOUT = --top $(CHAIN_TOP) --db $(HANDOFF_CHAIN)/final.odb --spef $(HANDOFF_CHAIN)/final.spef \
     --netlist $(HANDOFF_CHAIN)/final.v
 HANDOFF_SDC_TOP_LAYOUT = --top $(TOP_NAME) --db $(HANDOFF_TOP)/final.odb --spef $(HANDOFF_TOP)/final.spef \
-    --netlist $(HANDOFF_TOP)/final.v --chain-lef $(CHAIN_ABSTRACT)/bsc_chain.lef \
-    --chain-lib-slow $(CHAIN_ABSTRACT)/bsc_chain_slow.lib --chain-lib-fast $(CHAIN_ABSTRACT)/bsc_chain_fast.lib
+    --netlist $(HANDOFF_TOP)/final.v --chain-lef $(HANDOFF_CHAIN_ABSTRACT)/bsc_chain.lef \
+    --chain-lib-slow $(HANDOFF_CHAIN_ABSTRACT)/bsc_chain_slow.lib \
+    --chain-lib-fast $(HANDOFF_CHAIN_ABSTRACT)/bsc_chain_fast.lib
 
 # The layouts and the partition's views are only checked here, never rebuilt
 HANDOFF_SDC_CHAIN_INPUTS = $(HANDOFF_CHAIN)/final.odb $(HANDOFF_CHAIN)/final.spef $(HANDOFF_CHAIN)/final.v
 HANDOFF_SDC_TOP_INPUTS = $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.spef $(HANDOFF_TOP)/final.v \
-    $(CHAIN_ABSTRACT)/bsc_chain.lef $(CHAIN_ABSTRACT)/bsc_chain_slow.lib $(CHAIN_ABSTRACT)/bsc_chain_fast.lib
+    $(HANDOFF_CHAIN_ABSTRACT)/bsc_chain.lef $(HANDOFF_CHAIN_ABSTRACT)/bsc_chain_slow.lib \
+    $(HANDOFF_CHAIN_ABSTRACT)/bsc_chain_fast.lib
 
 .PHONY: handoff-sdc handoff-sdc-bad
 
@@ -73,14 +85,14 @@ handoff-sdc: $(HANDOFF_SDC_CHAIN) $(HANDOFF_SDC_TOP)
 
 $(HANDOFF_SDC_DIR)/bsc_chain.sum: FORCE
 	@for input in $(HANDOFF_SDC_CHAIN_INPUTS); do \
-	    test -f $$input || { echo "handoff-sdc: $$input is missing, run make finish-chain"; exit 1; }; \
+	    test -f $$input || { echo "handoff-sdc: $$input is missing, run make eco-chain"; exit 1; }; \
 	done
 	@$(call checksum,$@,$(HANDOFF_SDC_CHAIN_INPUTS) constraints/bsc_chain.sdc \
 	    $(foreach mode,$(HANDOFF_SDC_MODES),constraints/bsc_chain_$(mode).sdc) $(HANDOFF_SDC_SCRIPTS) tools/tools.mk)
 
 $(HANDOFF_SDC_DIR)/bsc.sum: FORCE
 	@for input in $(HANDOFF_SDC_TOP_INPUTS); do \
-	    test -f $$input || { echo "handoff-sdc: $$input is missing, run make finish-top and abstract-chain"; \
+	    test -f $$input || { echo "handoff-sdc: $$input is missing, run make eco-top and abstract-chain-eco"; \
 	    exit 1; }; \
 	done
 	@$(call checksum,$@,$(HANDOFF_SDC_TOP_INPUTS) constraints/bsc.sdc \
@@ -126,41 +138,47 @@ handoff-sdc-bad: $(HANDOFF_SDC_DIR)/bsc_chain_func.sdc
 # and reports are taken as they stand, never rebuilt here.
 
 HANDOFF := $(BUILD)/handoff
-HANDOFF_TOP ?= $(TOP)
-HANDOFF_CHAIN ?= $(CHAIN)
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
-HANDOFF_IR ?= $(IR)
+HANDOFF_IR ?= $(IR_ECO)
 HANDOFF_POWER ?= $(POWER_ROUTED)
-HANDOFF_REPORTS ?= $(REPORTS)
+HANDOFF_REPORTS ?= $(REPORTS_ECO)
 HANDOFF_IR_MAPS = $(foreach run,$(POWER_RUNS),$(foreach level,$(IR_LEVELS),$(foreach net,vdd vss,\
     $(run)_$(level)_$(net).png)))
 
-# A hand-off taken while a sign-off runs can leave out both sign-off reports
-# with HANDOFF_WITHOUT_SIGNOFF=1, which the manifest then states
-HANDOFF_SIGNOFF_FILES = $(HANDOFF_SIGNOFF)/bsc/report.json:bsc/signoff_report.json:signoff-top \
-    $(HANDOFF_SIGNOFF)/bsc_chain/report.json:bsc_chain/signoff_report.json:signoff-chain
+# Sign-off's report and its setup and hold reports of each mode and corner,
+# for both ECO levels. A hand-off taken while a sign-off runs can leave them
+# out with HANDOFF_WITHOUT_SIGNOFF=1, which the manifest then states.
+HANDOFF_TIMING_REPORTS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(foreach check,setup hold,\
+    $(HANDOFF_SIGNOFF)/$1/timing/$(mode)/$(corner)/$(check).rpt:$2/timing/$(mode)_$(corner)_$(check).rpt:$3)))
+HANDOFF_SIGNOFF_FILES = $(HANDOFF_SIGNOFF)/bsc_eco/report.json:bsc/signoff_report.json:signoff-top-eco \
+    $(HANDOFF_SIGNOFF)/bsc_chain_eco/report.json:bsc_chain/signoff_report.json:signoff-chain-eco \
+    $(call HANDOFF_TIMING_REPORTS,bsc_eco,bsc,signoff-top-eco) \
+    $(call HANDOFF_TIMING_REPORTS,bsc_chain_eco,bsc_chain,signoff-chain-eco)
 
 # SOURCE:DESTINATION:TARGET, where TARGET is the make target that builds
 # SOURCE, or checkout for a committed file
 HANDOFF_FILES = \
-    $(HANDOFF_TOP)/final.gds:bsc/bsc.gds:gds-top \
-    $(HANDOFF_TOP)/final.v:bsc/bsc.v:finish-top \
-    $(HANDOFF_TOP)/final.spef:bsc/bsc.spef:finish-top \
+    $(HANDOFF_TOP)/final.gds:bsc/bsc.gds:eco-top \
+    $(HANDOFF_TOP)/final.v:bsc/bsc.v:eco-top \
+    $(HANDOFF_TOP)/final.spef:bsc/bsc.spef:eco-top \
+    $(HANDOFF_TOP)/moved_cells.txt:bsc/eco_moved_cells.txt:eco-top \
     $(foreach view,$(TOP_ABSTRACT_VIEWS),$(view):bsc/$(notdir $(view)):abstract-top) \
     flow/top/pin_order.txt:bsc/pin_order.txt:checkout \
-    $(HANDOFF_CHAIN)/final.gds:bsc_chain/bsc_chain.gds:finish-chain \
-    $(HANDOFF_CHAIN)/final.v:bsc_chain/bsc_chain.v:finish-chain \
-    $(HANDOFF_CHAIN)/final.spef:bsc_chain/bsc_chain.spef:finish-chain \
-    $(foreach view,$(CHAIN_ABSTRACT_VIEWS),$(view):bsc_chain/$(notdir $(view)):abstract-chain) \
+    $(HANDOFF_CHAIN)/final.gds:bsc_chain/bsc_chain.gds:eco-chain \
+    $(HANDOFF_CHAIN)/final.v:bsc_chain/bsc_chain.v:eco-chain \
+    $(HANDOFF_CHAIN)/final.spef:bsc_chain/bsc_chain.spef:eco-chain \
+    $(HANDOFF_CHAIN)/moved_cells.txt:bsc_chain/eco_moved_cells.txt:eco-chain \
+    $(foreach view,$(HANDOFF_CHAIN_VIEWS),$(view):bsc_chain/$(notdir $(view)):abstract-chain-eco) \
     flow/chain/pin_order.txt:bsc_chain/pin_order.txt:checkout \
     $(if $(HANDOFF_WITHOUT_SIGNOFF),,$(HANDOFF_SIGNOFF_FILES)) \
     $(foreach sdc,$(HANDOFF_SDC_CHAIN) $(HANDOFF_SDC_TOP),$(sdc):constraints/$(notdir $(sdc)):handoff-sdc) \
-    $(HANDOFF_IR)/summary.txt:ir/summary.txt:ir-maps \
-    $(foreach map,$(HANDOFF_IR_MAPS),$(HANDOFF_IR)/$(map):ir/$(map):ir-maps) \
+    $(HANDOFF_IR)/summary.txt:ir/summary.txt:ir-maps-eco \
+    $(HANDOFF_IR)/combined.txt:ir/combined.txt:combined-ir-eco \
+    $(foreach map,$(HANDOFF_IR_MAPS),$(HANDOFF_IR)/$(map):ir/$(map):ir-maps-eco) \
     $(HANDOFF_POWER)/summary.txt:power/summary.txt:power-routed \
-    $(HANDOFF_REPORTS)/flat_timing.txt:reports/flat_timing.txt:flat-timing \
-    $(HANDOFF_REPORTS)/layout_report.txt:reports/layout_report.txt:layout-report \
-    $(HANDOFF_REPORTS)/vt_mix.txt:reports/vt_mix.txt:vt-mix
+    $(HANDOFF_REPORTS)/flat_timing.txt:reports/flat_timing.txt:flat-timing-eco \
+    $(REPORTS)/layout_report.txt:reports/layout_report.txt:layout-report \
+    $(REPORTS)/vt_mix.txt:reports/vt_mix.txt:vt-mix
 
 .PHONY: handoff handoff-bad
 

@@ -5,6 +5,7 @@
 REPORTS := $(BUILD)/reports
 REPORT_TOP ?= $(TOP)
 REPORT_CHAIN ?= $(CHAIN)
+REPORT_CHAIN_SIGNOFF ?= $(BUILD)/signoff/bsc_chain/report.json
 REPORT_THREADS := 2
 CHAIN_COPIES := 8
 MAX_CLOCK_SPREAD := 30
@@ -16,7 +17,7 @@ FLAT_TIMING = $(PYTHON) flow/reports/flat_timing.py --run "$(LAYOUT_RUN)" --lefs
     --libs-slow $(LIBS_SS) --libs-fast $(LIBS_FF) \
     --mode func=constraints/bsc_func.sdc shift=constraints/bsc_shift.sdc --copies $(CHAIN_COPIES) \
     --max-spread $(MAX_CLOCK_SPREAD) --chain-def $(REPORT_CHAIN)/final.def \
-    --chain-report $(BUILD)/signoff/bsc_chain/report.json
+    --chain-report $(REPORT_CHAIN_SIGNOFF)
 
 flat-timing: private THREADS := $(REPORT_THREADS)
 flat-timing:
