@@ -2,19 +2,18 @@
 
 IR_ECO := $(BUILD)/ir_eco
 REPORTS_ECO := $(BUILD)/reports_eco
-CHAIN_ECO_VIEWS := $(CHAIN_ECO)/abstract/$(CHAIN_TOP).lef $(foreach corner,slow fast typical,\
-    $(CHAIN_ECO)/abstract/$(CHAIN_TOP)_$(corner).lib)
 
 .PHONY: signoff-chain-eco signoff-top-eco ir-maps-eco combined-ir-eco flat-timing-eco
 
-# The frozen level's sign-off comes first, since the ECO's frozen check and
-# goals compare with its database
-signoff-chain-eco: $(CHAIN_ECO)/final.gds signoff-chain $(SRAM_POWER_VIEW)
+# The frozen level's sign-off comes first, since the partition's ECO takes
+# its instance powers and the ECO's frozen check and goals compare with its
+# database
+signoff-chain-eco: signoff-chain $(CHAIN_ECO)/final.gds $(SRAM_POWER_VIEW)
 	mkdir -p $(BUILD)/signoff
 	time signoff run signoff/bsc_chain_eco.toml --out $(BUILD)/signoff/bsc_chain_eco -j $(SIGNOFF_JOBS) \
 	    $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/bsc_chain_eco.log
 
-signoff-top-eco: $(TOP_ECO)/final.gds $(CHAIN_ECO_VIEWS) check-top-sources signoff-top signoff-chain-eco \
+signoff-top-eco: signoff-top signoff-chain-eco $(TOP_ECO)/final.gds $(CHAIN_ECO_VIEWS) check-top-sources \
     $(SRAM_POWER_VIEW)
 	mkdir -p $(BUILD)/signoff
 	time signoff run signoff/bsc_eco.toml --out $(BUILD)/signoff/bsc_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
