@@ -28,7 +28,7 @@ abstract-top: $(TOP_ABSTRACT_VIEWS)
 
 $(TOP_ABSTRACT).sum: FORCE
 	@for input in $(TOP_ABSTRACT_INPUTS); do \
-	    test -f $$input || { echo "abstract-top: $$input is missing, run make eco-top and abstract-chain-eco"; \
+	    test -f $$input || { echo "abstract-top: $$input is missing, run make ir-eco-top and abstract-chain-eco"; \
 	    exit 1; }; \
 	done
 	@$(call checksum,$@,$(TOP_ABSTRACT_INPUTS) $(TOP_ABSTRACT_SCRIPTS) tools/tools.mk)
@@ -85,14 +85,14 @@ handoff-sdc: $(HANDOFF_SDC_CHAIN) $(HANDOFF_SDC_TOP)
 
 $(HANDOFF_SDC_DIR)/bsc_chain.sum: FORCE
 	@for input in $(HANDOFF_SDC_CHAIN_INPUTS); do \
-	    test -f $$input || { echo "handoff-sdc: $$input is missing, run make eco-chain"; exit 1; }; \
+	    test -f $$input || { echo "handoff-sdc: $$input is missing, run make ir-eco-chain"; exit 1; }; \
 	done
 	@$(call checksum,$@,$(HANDOFF_SDC_CHAIN_INPUTS) constraints/bsc_chain.sdc \
 	    $(foreach mode,$(HANDOFF_SDC_MODES),constraints/bsc_chain_$(mode).sdc) $(HANDOFF_SDC_SCRIPTS) tools/tools.mk)
 
 $(HANDOFF_SDC_DIR)/bsc.sum: FORCE
 	@for input in $(HANDOFF_SDC_TOP_INPUTS); do \
-	    test -f $$input || { echo "handoff-sdc: $$input is missing, run make eco-top and abstract-chain-eco"; \
+	    test -f $$input || { echo "handoff-sdc: $$input is missing, run make ir-eco-top and abstract-chain-eco"; \
 	    exit 1; }; \
 	done
 	@$(call checksum,$@,$(HANDOFF_SDC_TOP_INPUTS) constraints/bsc.sdc \
@@ -158,16 +158,16 @@ HANDOFF_SIGNOFF_FILES = $(HANDOFF_SIGNOFF)/bsc_eco/report.json:bsc/signoff_repor
 # SOURCE:DESTINATION:TARGET, where TARGET is the make target that builds
 # SOURCE, or checkout for a committed file
 HANDOFF_FILES = \
-    $(HANDOFF_TOP)/final.gds:bsc/bsc.gds:eco-top \
-    $(HANDOFF_TOP)/final.v:bsc/bsc.v:eco-top \
-    $(HANDOFF_TOP)/final.spef:bsc/bsc.spef:eco-top \
-    $(HANDOFF_TOP)/moved_cells.txt:bsc/eco_moved_cells.txt:eco-top \
+    $(HANDOFF_TOP)/final.gds:bsc/bsc.gds:ir-eco-top \
+    $(HANDOFF_TOP)/final.v:bsc/bsc.v:ir-eco-top \
+    $(HANDOFF_TOP)/final.spef:bsc/bsc.spef:ir-eco-top \
+    $(HANDOFF_TOP)/moved_cells.txt:bsc/eco_moved_cells.txt:ir-eco-top \
     $(foreach view,$(TOP_ABSTRACT_VIEWS),$(view):bsc/$(notdir $(view)):abstract-top) \
     flow/top/pin_order.txt:bsc/pin_order.txt:checkout \
-    $(HANDOFF_CHAIN)/final.gds:bsc_chain/bsc_chain.gds:eco-chain \
-    $(HANDOFF_CHAIN)/final.v:bsc_chain/bsc_chain.v:eco-chain \
-    $(HANDOFF_CHAIN)/final.spef:bsc_chain/bsc_chain.spef:eco-chain \
-    $(HANDOFF_CHAIN)/moved_cells.txt:bsc_chain/eco_moved_cells.txt:eco-chain \
+    $(HANDOFF_CHAIN)/final.gds:bsc_chain/bsc_chain.gds:ir-eco-chain \
+    $(HANDOFF_CHAIN)/final.v:bsc_chain/bsc_chain.v:ir-eco-chain \
+    $(HANDOFF_CHAIN)/final.spef:bsc_chain/bsc_chain.spef:ir-eco-chain \
+    $(HANDOFF_CHAIN)/moved_cells.txt:bsc_chain/eco_moved_cells.txt:ir-eco-chain \
     $(foreach view,$(HANDOFF_CHAIN_VIEWS),$(view):bsc_chain/$(notdir $(view)):abstract-chain-eco) \
     flow/chain/pin_order.txt:bsc_chain/pin_order.txt:checkout \
     $(if $(HANDOFF_WITHOUT_SIGNOFF),,$(HANDOFF_SIGNOFF_FILES)) \

@@ -10,11 +10,11 @@ by up to ten sites, on top of the frozen routed database and without touching
 the netlist. Our estimate of the worst drop falls from 3.05 to 1.52 mV (VSS
 -53.5%, VDD -30.4%), and setup and hold stay as they were.
 
-``make eco-chain`` runs the stage (``flow/eco/chain_eco.tcl``) on
+``make ir-eco-chain`` runs the stage (``flow/eco/chain_eco.tcl``) on
 ``build/bsc_chain/final.odb`` and writes ``build/bsc_chain_eco/final.{odb,def,v,spef,gds}``,
 ``hot_spots.txt``, ``straps.txt``, ``moved_cells.txt`` and ``summary.txt``.
 ``make abstract-chain-eco`` writes the views for the top and
-``make eco-chain-report`` draws the maps below. ``make eco-chain-bad`` shows
+``make pictures-ir-eco-chain`` draws the maps below. ``make ir-eco-chain-bad`` shows
 that the summary fails on an ECO without gain and on a missing timing run.
 The frozen layout is named by its full path, so make never rebuilds it. The
 run recorded here used the instance powers of the frozen database's release

@@ -34,9 +34,9 @@ CHAIN_ECO_IR_ENV = LIBS="$(LIBS_TT)" RC_SCRIPT=$(KIT_DIR)/setRC.tcl M8_RESISTANC
 # Share of the frozen worst drop that the ECO must take off on the worst rail
 CHAIN_ECO_IR_GAIN := 0.20
 
-.PHONY: eco-chain abstract-chain-eco eco-chain-report eco-chain-bad
+.PHONY: ir-eco-chain abstract-chain-eco pictures-ir-eco-chain ir-eco-chain-bad
 
-eco-chain: $(CHAIN_ECO)/final.gds $(CHAIN_ECO)/summary.txt
+ir-eco-chain: $(CHAIN_ECO)/final.gds $(CHAIN_ECO)/summary.txt
 
 $(CHAIN_ECO_FROZEN_FILES):
 	@echo "eco: $@ is missing, finish the partition first"
@@ -115,7 +115,7 @@ $(CHAIN_ECO)/summary.txt: $(CHAIN_ECO_IR)/frozen.json $(CHAIN_ECO_IR)/eco.json $
 
 # Virus maps of both rails for the run record, frozen on the left and the
 # ECO on the right, each rail on the frozen worst drop's scale
-eco-chain-report: $(CHAIN_ECO)/summary.txt flow/eco/chain_maps.py
+pictures-ir-eco-chain: $(CHAIN_ECO)/summary.txt flow/eco/chain_maps.py
 	$(PYTHON) flow/eco/chain_maps.py --frozen $(CHAIN_ECO_IR)/frozen --eco $(CHAIN_ECO_IR)/eco --supply $(IR_SUPPLY) \
 	    --pitch 1.08 --zoom 3 --out doc/pictures/eco_chain
 
@@ -123,7 +123,7 @@ eco-chain-report: $(CHAIN_ECO)/summary.txt flow/eco/chain_maps.py
 # a missing timing run
 CHAIN_ECO_BAD := $(CHAIN_ECO)/bad
 
-eco-chain-bad: $(CHAIN_ECO)/summary.txt
+ir-eco-chain-bad: $(CHAIN_ECO)/summary.txt
 	@rm -rf $(CHAIN_ECO_BAD); mkdir -p $(CHAIN_ECO_BAD)/same/ir $(CHAIN_ECO_BAD)/same/timing \
 	    $(CHAIN_ECO_BAD)/missing/ir $(CHAIN_ECO_BAD)/missing/timing
 	@cp $(CHAIN_ECO_IR)/frozen.json $(CHAIN_ECO_BAD)/same/ir/frozen.json
@@ -131,15 +131,15 @@ eco-chain-bad: $(CHAIN_ECO)/summary.txt
 	@cp $(CHAIN_ECO)/timing/*.log $(CHAIN_ECO)/timing/*_latency.txt $(CHAIN_ECO_BAD)/same/timing/
 	@cp $(CHAIN_ECO)/moved_cells.txt $(CHAIN_ECO_BAD)/same/
 	@if $(CHAIN_ECO_SUMMARY) --build $(CHAIN_ECO_BAD)/same > $(CHAIN_ECO_BAD)/same.log 2>&1; then \
-	    echo "eco-chain-bad: an ECO without gain passed"; exit 1; fi
+	    echo "ir-eco-chain-bad: an ECO without gain passed"; exit 1; fi
 	@grep -F "FAIL ir: the worst rail" $(CHAIN_ECO_BAD)/same.log
 	@cp $(CHAIN_ECO_IR)/*.json $(CHAIN_ECO_BAD)/missing/ir/
 	@cp $(CHAIN_ECO)/timing/frozen_* $(CHAIN_ECO_BAD)/missing/timing/
 	@cp $(CHAIN_ECO)/moved_cells.txt $(CHAIN_ECO_BAD)/missing/
 	@if $(CHAIN_ECO_SUMMARY) --build $(CHAIN_ECO_BAD)/missing > $(CHAIN_ECO_BAD)/missing.log 2>&1; then \
-	    echo "eco-chain-bad: a missing timing run passed"; exit 1; fi
+	    echo "ir-eco-chain-bad: a missing timing run passed"; exit 1; fi
 	@grep -F "so the timing run is missing" $(CHAIN_ECO_BAD)/missing.log
-	@echo "eco-chain-bad: the summary failed on each bad input as expected"
+	@echo "ir-eco-chain-bad: the summary failed on each bad input as expected"
 
 # Views for the top from the ECO database, one corner in each session
 CHAIN_ECO_VIEWS := $(CHAIN_ECO)/abstract/$(CHAIN_TOP).lef $(foreach corner,slow fast typical,\
