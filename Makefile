@@ -285,7 +285,7 @@ signoff-top: $(TOP)/final.gds $(CHAIN_ABSTRACT_VIEWS) check-top-sources signoff-
 	    | tee $(BUILD)/signoff/bsc.log
 
 signoff: signoff-top signoff-top-eco scan-sim reset-sim power-estimate power-routed ir-maps combined-ir \
-    ir-maps-eco combined-ir-eco flat-timing flat-timing-eco vt-mix layout-report handoff
+    ir-maps-eco combined-ir-eco ir-eco-goals flat-timing flat-timing-eco vt-mix layout-report handoff
 
 clean-chain:
 	rm -rf $(CHAIN)

@@ -57,7 +57,8 @@ timing is an estimate.
 Hand-off
 ========
 
-``make handoff`` gathers the views and reports into ``build/handoff``. It
+``make handoff`` gathers the views and reports of the IR hot-spot ECO
+databases of both levels into ``build/handoff``. It
 first checks that every input exists, and where one is missing it names the
 make target that builds it and stops before anything is copied, so the folder
 never holds a partial set. The block's own LEF and Liberty views and the
@@ -92,23 +93,35 @@ that commit, and the SHA-256 of every file, so a copy can be checked with
    * - ``bsc/pin_order.txt``, ``bsc_chain/pin_order.txt``
      - Pin order of each level.
    * - ``bsc/signoff_report.json``, ``bsc_chain/signoff_report.json``
-     - Sign-off report of each level, with its verdict, timing and other
-       figures.
+     - Sign-off report of each ECO level, with its verdict, timing and
+       other figures.
+   * - ``bsc/timing/``, ``bsc_chain/timing/``
+     - Sign-off's setup and hold reports of each level in each mode
+       (``func``, ``shift``) at each corner (SS, TT, FF), for example
+       ``bsc/timing/func_SS_setup.rpt``.
+   * - ``bsc/eco_moved_cells.txt``, ``bsc_chain/eco_moved_cells.txt``
+     - Every cell that the IR hot-spot ECO moved, with its old and new
+       place.
    * - ``constraints/bsc_func.sdc``, ``bsc_shift.sdc``
      - The ``func`` and ``shift`` modes of the top, described under
        Hand-off constraints.
    * - ``constraints/bsc_chain_func.sdc``, ``bsc_chain_shift.sdc``
      - The same modes of the partition, for timing it alone.
    * - ``ir/summary.txt`` and eight PNG maps
-     - Static drop of VDD and VSS at both levels for the sustained workload
-       (``workload_s4``) and the power virus (``virus_s4``), with each
-       worst drop against its limit.
+     - Static drop of VDD and VSS at both ECO levels for the sustained
+       workload (``workload_s4``) and the power virus (``virus_s4``), with
+       each worst drop against its limit.
+   * - ``ir/combined.txt``
+     - Drop of both levels added, at 1.25 times the power of each workload,
+       against 3%.
    * - ``power/summary.txt``
      - Power of the routed block in both workloads.
    * - ``reports/flat_timing.txt``
-     - Timing across the hierarchy in each mode at each corner.
+     - Timing across the hierarchy of the ECO databases in each mode at
+       each corner, with the clock spread of the registers.
    * - ``reports/layout_report.txt``
-     - Utilization, clock latency and clock-pin slew of both levels.
+     - Utilization at each stage, clock latency and clock-pin slew of both
+       frozen levels, which the ECO changes only by its moved buffers.
    * - ``reports/vt_mix.txt``
      - Share of each Vt at each level and in the whole block.
 
@@ -214,6 +227,10 @@ Clocks and resets
 The block's timing assumes 27 ps of setup and 8 ps of hold uncertainty on
 both clocks. Each clock's insertion delay into the block is in the Liberty
 view, so the chip's clock tree can balance the block against its neighbours.
+Inside the block the top's tree delivers ``clk`` to each partition's clock
+pin early by the partition's own insertion delay, so the registers of the
+spine and of the partitions receive the clock together, within 30 ps at SS.
+The port budgets count from that mean register arrival.
 
 Both resets are synchronized inside the block, so the chip may assert them
 at any time and release them without regard to the clocks. Either may be used
@@ -240,13 +257,33 @@ Power
 =====
 
 The block has one supply net, VDD, and one ground net, VSS, both reached on
-its M9 straps. It is timed at SS, 0.63 V. Under the power virus the block
-draws about 157 mW in sign-off's own power run (the eight partitions at
-17.3 mW each, the 32 SRAMs counted at 2.5 mW each), and its routed
-standard cells 99 mW in the gate-level virus window at TT (run record
-*Release run from a clean checkout*).
-The specification, section Power grid and IR drop, gives the drop budget,
-which leaves the chip's package and bumps outside the block.
+its M9 straps. It is timed at SS, 0.63 V, and its drop is judged at TT,
+0.7 V. The chip's bumps stand at a 50 um pitch over the whole block, VDD and
+VSS alternating in a checkerboard, and each bump column has one VDD and one
+VSS strap on M9 under the bumps' footprint. Below them the top has M8 straps
+every 10 um, M7 straps every 10.8 um down to the spine's own M5 and M6
+straps and to each partition's M6 supply pins, and the partitions have M5
+straps every 2.7 um over M1 and M2 rails.
+
+The specification allows a static drop of 3% per rail at 1.25 times the
+power of the virus, which is 2.4% at the virus power. The two levels add, so
+the partition may take 0.4% and the top 2.0%, each in its own sign-off run.
+The partition's run feeds it at every M6 supply pin, and the top's run
+feeds the top at points under each bump and draws each partition's own
+power through its M6 pins.
+
+Under the power virus the block draws about 157 mW in sign-off's own power
+run (the eight partitions at 17.3 mW each, the 32 SRAMs counted at 2.5 mW
+each), and its routed standard cells 101 mW in the gate-level virus window
+at TT (run record *Power of the routed block*).
+
+The hand-off is taken from the IR hot-spot ECO of both levels, which added
+straps and vias over the hot spots of the frozen design and moved 14 clock
+leaf buffers inside the partition by up to ten sites (specification, section
+IR hot-spot ECO). The netlists, pins and outline are those of the frozen
+design. ``bsc_chain/eco_moved_cells.txt`` and ``bsc/eco_moved_cells.txt``
+list every moved cell, and ``ir/combined.txt`` gives the combined drop of
+both levels at 1.25 times the power of each workload.
 
 Test
 ====

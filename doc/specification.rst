@@ -865,6 +865,48 @@ the chip is not known, so the bump script centres it on the die.
 Partitions stand at a 91 um pitch against the 50 um bumps, so each sits at a
 different offset to them, and the worst-placed partition sets the figure.
 
+IR hot-spot ECO
+===============
+
+The frozen design passes its drop shares, but the power virus leaves hot
+spots that the ECO clears on the routed databases of both levels. It changes
+only the grid, its vias and the places of a few clock leaf buffers, so the
+netlist, the ports, the pins and the outline stay as they are, and the
+frozen design's scripts still rebuild the database that the ECO starts
+from. The partition's ECO runs first, and the top's ECO is assembled with the
+partition's ECO views and GDS. Each level's ECO has its own sign-off
+configuration with the same limits, a frozen table on the frozen routed
+database, and a goal of a worst drop at virus power at least 20% below the
+frozen one.
+
+In the partition the worst drops sit at the ends of the M1 and M2 rails
+beside the SRAMs. There the grid's M5 straps stand just outside the rows,
+so a rail runs up to 2.65 um past the last strap of its net, and a clock
+leaf buffer at its far end draws the whole clock current through it. The
+ECO adds short M5 straps of the grid's width over these rail ends, with the
+grid's own via stacks down to the rails and vias up to the existing M6
+supply pins. No M6 pin is added, because the partition's own IR run feeds
+every M6 pin as a source, and a new one would lower that figure without a
+feed from the top. Clock leaf buffers that share a hot span move into free
+sites nearby, by at most ten sites, with every other instance fixed and
+every net whose pins moved routed again. A strap keeps clear of clock nets
+above the leaves, since a clock gate's net routed anew shifted its groups by
+up to 5.5 ps.
+
+At the top the worst drops sit on the spine's north edge, 15 to 30 um above
+the last row of bumps and up to 60 um along the edge from a bump of the same
+net, so the current runs far on M8 and M9. The ECO adds an M8 strap in every
+gap of the M8 grid, 1.4 um wide so that it keeps M8's wide-metal spacing,
+and M7 straps over the spine's hot region where they cut no clock wire, each
+with its via arrays at the grid's cut pitches. The bumps stay where they
+are. Spine leaf buffers do not move, because the clock spread of the whole
+block stood only 0.2 ps under its 30 ps bound.
+
+The block's combined drop, the partition's worst plus the top's worst on
+each rail at 1.25 times the power of each workload, must stay within 3%.
+``make combined-ir-eco`` computes it from the ECO levels' sign-off figures
+and IR maps.
+
 Workloads and power
 ===================
 

@@ -52,7 +52,7 @@ TOP_ECO_STAGE_SCRIPTS := flow/eco/top_eco.tcl flow/eco/top_ir.tcl flow/eco/top_i
     flow/eco/top_views.py flow/top/corners.tcl flow/top/gds.py flow/eco/top.mk
 TOP_ECO_MODES := func shift
 
-.PHONY: ir-eco-top ir-ir-eco-top-bad pictures-ir-eco-top
+.PHONY: ir-eco-top ir-eco-top-bad pictures-ir-eco-top
 
 ir-eco-top: $(TOP_ECO)/final.gds $(TOP_ECO)/ir.txt $(TOP_ECO)/timing.txt
 	cat $(TOP_ECO)/ir.txt $(TOP_ECO)/timing.txt
