@@ -12,7 +12,10 @@ tree, hold repair and the IR hot-spot ECO), which read the requirements, the
 plan and the locked limits together with the first full pass's figures.
 Rows G1 to G5 come from a review of two changes that closure made beyond that
 plan, the routed clock balance of the top and the hold repair; four more
-cases that it worked through did not hold. Each
+cases that it worked through did not hold. Rows H1 to H6 come from a review
+of the IR hot-spot ECO as built, which went beyond the plan in three places
+(M8 straps over the whole top, no spine buffer moved, four partition straps
+tied to one M6 pin only); the cases in H7 did not hold. Each
 fix is now part of the specification (*Bolsena-BSC specification*) or of
 *Bolsena-BSC interface*.
 
@@ -243,7 +246,7 @@ covers the row. *Bolsena-BSC verification plan* describes both.
        netlist and logic but not placement. Timing is redone at every mode
        and corner, because a moved leaf buffer shifts its whole group.
      - The ECO's own sign-off at both levels (routing, LVS, frozen, slack)
-       and flat timing after it; not run yet
+       and ``make flat-timing-eco`` (run record *Release run from a clean checkout*, section Release 1.0)
    * - F3
      - minor
      - A partition at the upper bound of its area goal (14,450 um2) with a
@@ -268,8 +271,8 @@ covers the row. *Bolsena-BSC verification plan* describes both.
      - The partition's ECO straps go on M5 with vias to the existing M6
        pins. A new M6 pin is placed only under a top M7 strap that the
        top's ECO joins with vias, and both frozen tables list it.
-     - The ECO's IR runs at both levels and the combined drop at 1.25
-       times virus power; not run yet
+     - The ECO's IR runs at both levels, ``make combined-ir-eco`` and the
+       views check of ``make ir-eco-top`` (run record *Release run from a clean checkout*, section Release 1.0)
    * - G1
      - serious
      - The scan shift simulation ran on the placement netlists, while the
@@ -313,3 +316,59 @@ covers the row. *Bolsena-BSC verification plan* describes both.
        effect.
      - Sign-off's clocks check; ``make layout-report`` (partition pins' worst
        slew)
+   * - H1
+     - serious
+     - In a clean ``make signoff`` the top's ECO checked for the partition's
+       ECO views before any rule had built them, so the run stopped there.
+     - The top's ECO stage waits for the partition's ECO views and GDS.
+     - ``make signoff`` from a clean checkout (run record *Release run from a clean checkout*, section Release 1.0)
+   * - H2
+     - minor
+     - Sign-off's ``ir_drop_pct`` is the worse rail, so the ECO's goal of
+       0.2529% would pass a partition VDD drop of 0.25%, only 2% under the
+       frozen 0.247%, and at the top a VSS drop 9% under the frozen one.
+     - An own check holds each rail of each level to 20% less drop than the
+       frozen database, from both sign-off reports.
+     - ``make ir-eco-goals``, ``make ir-eco-goals-bad``
+   * - H3
+     - minor
+     - The hand-off took the layout report and the routed power of the
+       frozen levels beside the ECO's SPEF and flat timing.
+     - The integration notes say which database each report comes from. The
+       ECO keeps the netlists, so the routed power differs only by the
+       straps' coupling to signal wires. The layout report keeps the frozen
+       levels, since it also gives utilization at each stage.
+     - Integration notes, section Hand-off
+   * - H4
+     - minor
+     - Sign-off's frozen table compares signal pins only, so a new M6 supply
+       pin in the partition would pass its frozen check and lower its own
+       drop on paper.
+     - The top's ECO compares every pin of the partition's ECO LEF,
+       supplies included, with the frozen one and stops on a difference.
+     - ``make ir-eco-top`` (views check), ``make ir-eco-top-bad``
+   * - H5
+     - minor
+     - The ECO stages' own summaries (the IR estimate, timing and latency
+       shifts) were not part of ``make signoff``, and the latency bound of
+       0.3 ps covers only the moved buffers' groups, while three other
+       groups moved by up to 0.45 ps beside new straps.
+     - Both summaries run before each ECO's sign-off. The bound stays on the
+       moved groups; the straps' effect on the others is judged by flat
+       timing and its clock spread.
+     - ``make ir-eco-chain``, ``make ir-eco-top``, ``make flat-timing-eco``
+   * - H6
+     - minor
+     - A run record still described a target clash that the renamed
+       targets had removed, and one target was misspelled as phony.
+     - Both corrected.
+     - Run record *IR hot-spot ECO of the top*
+   * - H7
+     - none (cases do not hold)
+     - Checked and found sound: exactly the 14 listed buffers moved; both
+       netlists equal the frozen ones; the new M5 and M8 straps keep their
+       layers' spacing and their via arrays fit; every partition strap
+       lands on an M6 pin of its net; the top's M7 straps stay above the
+       partitions; the flat spread at SS fell to 27.5 ps.
+     - Sign-off's frozen, routing and drc checks of both ECO levels;
+       ``make flat-timing-eco``

@@ -241,7 +241,7 @@ the failure.
        no control output unknown (``fft_ready``, ``layer_valid``,
        ``reg_ack`` and every partition's ``sol_rdata``).
      - a counter behind a clock gate without the reset in its enable (R4)
-   * - flat timing (``make flat-timing``)
+   * - flat timing (``make flat-timing``, ``make flat-timing-eco``)
      - The top and the eight partitions timed together, each partition with
        its own routed netlist and parasitics, in both modes at both corners;
        fails on a negative slack, a partition that is not linked, a
@@ -271,10 +271,10 @@ the failure.
        the constraints set a clock-path slew limit, which it does not judge.
      - a partition SPEF cut after its header, a clock-path slew limit and a
        flat summary with one partition register 50 ps later
-   * - combined IR drop (``make combined-ir``)
+   * - combined IR drop (``make combined-ir``, ``make combined-ir-eco``)
      - The partition's worst drop plus the top's on each rail, for both
        workloads, times 1.25, at most 3%; the larger of sign-off's and the
-       map's figure of each level.
+       map's figure of each level, for the frozen and the ECO databases.
      - the top's drop raised over the sum, and missing or unreadable maps
        and reports
    * - hand-off constraints (``make handoff-sdc``)
@@ -287,6 +287,24 @@ the failure.
      - The IR source points lie on the M9 straps of their own rail, under
        the footprints of that rail's bumps.
      - a source file with one rail's points on the other rail's strap
+   * - partition IR hot-spot ECO (``make ir-eco-chain``)
+     - Our IR estimate at the frozen sign-off's instance powers falls by at
+       least 20% on the worse rail, setup and hold stay met in both modes at
+       both corners on the extracted ECO database, and each moved buffer's
+       clock groups shift by at most 0.3 ps.
+     - an ECO without gain and a missing timing run
+       (``make ir-eco-chain-bad``)
+   * - top IR hot-spot ECO (``make ir-eco-top``)
+     - The partition's ECO LEF has the frozen outline and every pin of the
+       frozen one, supplies included, and our IR estimate falls by at least
+       20% on each rail.
+     - a LEF with a moved outline and pin, and a 50% goal
+       (``make ir-eco-top-bad``)
+   * - ECO drop of each rail (``make ir-eco-goals``)
+     - Each rail of each level at least 20% under the frozen database's
+       drop, from the sign-off reports of both databases.
+     - a VSS drop only 10% lower and an unreadable item
+       (``make ir-eco-goals-bad``)
 
 The constraints set no slew limit on clock paths, so the layout report
 gives the worst clock-pin slew at each corner for information. If a limit is
