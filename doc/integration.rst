@@ -283,7 +283,11 @@ leaf buffers inside the partition by up to ten sites (specification, section
 IR hot-spot ECO). The netlists, pins and outline are those of the frozen
 design. ``bsc_chain/eco_moved_cells.txt`` and ``bsc/eco_moved_cells.txt``
 list every moved cell, and ``ir/combined.txt`` gives the combined drop of
-both levels at 1.25 times the power of each workload.
+both levels at 1.25 times the power of each workload. In the release run
+(run record *Release run from a clean checkout*, section Release 1.0) sign-off
+read 0.181% on VDD and 0.188% on VSS in the partition and 1.104% and 1.014% at
+the top, and the combined drop at 1.25 times virus power was 1.92% and 1.82%
+from the IR maps, whose powers are higher than sign-off's.
 
 Test
 ====

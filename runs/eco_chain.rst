@@ -378,6 +378,49 @@ The stage takes 37 s with four threads, the GDS 3 s, each IR and timing run
 about 2 s, and the views 8 s. The three sign-off
 checks took 1 min 51 s.
 
+Sign-off of the ECO database
+----------------------------
+
+The release run (run record *Release run from a clean checkout*, section
+Release 1.0) rebuilt the frozen partition and this ECO from a clean checkout
+and ran the whole sign-off of both. Its ECO database equals the one above
+(``final.def`` sha256 ``b825b275e583``). ``signoff/bsc_chain_eco.toml`` gave::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        3 of 3 items passed
+    SIGNOFF PASS bsc_chain_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures, frozen and ECO
+   :header-rows: 1
+
+   * - figure
+     - frozen (``bsc_chain``)
+     - ECO (``bsc_chain_eco``)
+   * - VDD drop at virus power
+     - 0.247% (1.73 mV at clkbuf_leaf_50_clk)
+     - 0.181% (1.27 mV at clkbuf_leaf_1_clk), 26.8% lower
+   * - VSS drop at virus power
+     - 0.316% (2.21 mV at clkbuf_leaf_78_clk)
+     - 0.188% (1.32 mV at clkbuf_leaf_56_clk), 40.4% lower
+   * - power at virus activity
+     - 17.324 mW
+     - 17.324 mW
+   * - setup slack, SS
+     - +38.2 ps
+     - +38.3 ps
+   * - hold slack, FF
+     - +8.1 ps
+     - +8.1 ps
+   * - cells moved, nets routed again
+     -
+     - 14, 141
+
+The goal of at most 0.2529% holds with room, and each rail is more than 20%
+under its frozen drop (``make ir-eco-goals``). Sign-off read the frozen
+drop at 0.71 to 0.95 times our estimate, depending on the pin, and after the
+ECO it reads 0.83 (VDD) and 0.93 (VSS) times our worst pins.
+
 Databases
 ---------
 
@@ -411,8 +454,6 @@ Two runs of the stage gave the same DEF.
 Open points
 -----------
 
-- The sign-off's own IR check has not been run on the ECO database. The
-  figures above are our estimate and a projection from it.
 - Four of the nine straps run from one M6 pin to the hot rail instead of
   from pin to pin, because every full strap at those places cut or ran
   beside a clock net above the leaves. Each still reaches an M6 pin of its
@@ -423,8 +464,9 @@ Open points
   spans. Longer moves shifted their groups by up to 0.9 ps once routed, far
   more than the placement estimate showed.
 - Three leaf groups move by 0.32 to 0.45 ps, beyond the 0.3 ps we hold the
-  moves to. The flat clock spread of the whole block has not been rerun with
-  the ECO partition.
+  moves to. Flat timing of both ECO levels judges their effect on the
+  block's clock spread (run record *Release run from a clean checkout*,
+  section Release 1.0).
 - The latency check during the moves uses placement-estimated wires. The
   routed check comes after the stage, in ``summary.txt``.
 - Only the virus workload was mapped.

@@ -1,8 +1,8 @@
 IR hot-spot ECO of the top
 ==========================
 
-The frozen top misses its IR goal at virus power by a small margin at the
-north edge of the spine. Sign-off gave 1.522% on VDD (10.7 mV at
+The frozen top meets its 2.0% share at virus power, with its worst drops on
+the north edge of the spine. Sign-off gave 1.522% on VDD (10.7 mV at
 ``clkbuf_leaf_43_clk``, 410.238, 198.18 um) and 1.321% on VSS (9.25 mV at
 ``clkbuf_leaf_33_clk``, 383.13, 199.53 um), and the goal is 20% less on each
 rail, at most 1.217%. ``make ir-eco-top`` takes the frozen routed database
@@ -14,8 +14,9 @@ views to ``build/bsc_eco/``, assembled with the partition's ECO views from
 Our estimate predicts 1.064% on VDD and 0.970% on VSS after the ECO, against
 the sign-off's 1.522% and 1.321% before. Timing stays met in both modes at
 both corners, within 2.4 ps of the frozen figures, and the flat clk spread
-falls from 29.8 to 27.5 ps. Sign-off's frozen, grid and routing checks pass
-on the result. Sign-off's own IR run on the ECO has not been run yet.
+falls from 29.8 to 27.5 ps. The whole sign-off of the ECO database
+(``signoff/bsc_eco.toml``) in the release run gave SIGNOFF PASS with 1.104%
+on VDD and 1.014% on VSS, 27.5% and 23.2% under the frozen drops.
 
 The run below is from commit 0bd945e with the files of this stage
 uncommitted.
@@ -173,10 +174,14 @@ sign-off but reads the spine 6% higher on VDD and 12% higher on VSS. At the
 partitions' supply points it reads lower, 6.2 mV at ``u_chain0`` on VDD
 where the sign-off finds 9.58 mV (1.369%), and 6.1 mV at ``u_chain5`` on VSS
 against 8.91 mV (1.273%). Both partition figures are above the goal, so the
-spine alone would not have been enough. We therefore predict the sign-off
-result in two ways and take the larger: the worst drop of the estimate
-scaled by its ratio to the sign-off before the ECO, and every pin of the
-sign-off's own frozen run scaled by the estimate's ratio at that pin.
+spine alone would not have been enough, and the M8 straps cover the whole
+die. The stage is judged on the estimate's own gain, at least 20% on each
+rail. For the table we also scaled the estimate by its ratio to the sign-off
+before the ECO, and, with a first version of the comparison script, scaled
+every pin of the sign-off's frozen run by the estimate's ratio at that pin.
+That second prediction is no longer part of the stage, and the ECO's own
+sign-off run gives the real figures (run record *Release run from a clean
+checkout*, section Release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -266,8 +271,8 @@ partition's ECO views, in each sign-off mode at both corners (ps):
      - 8.1
      - 8.1
 
-The sign-off's figures for the frozen database are +18.6 ps setup and
-+7.7 ps hold. Its timing of the ECO has not been run.
+The sign-off's figures are +18.6 ps setup and +7.7 ps hold for the frozen
+database, and +19.6 ps and +7.7 ps for the ECO.
 
 The flat timing (``flow/reports/flat_timing.py``) of the ECO top with the
 partition's ECO gives a flat clk spread of 27.5 ps at the slow corner, down
@@ -305,6 +310,50 @@ The stage's make targets took 53 s on 4 threads: the ECO stage 10 s, the GDS mer
 9 s, each IR estimate about 5 s and the eight timing sessions the rest. The
 partial sign-off took 4 min 21 s.
 
+Sign-off of the ECO database
+----------------------------
+
+The release run (run record *Release run from a clean checkout*, section
+Release 1.0) rebuilt both levels and both ECOs from a clean checkout. Its
+ECO top equals the one above (``final.def`` sha256 ``387defa37f8d``), and
+``signoff/bsc_eco.toml``, with the partition's ECO views, GDS and sign-off
+report, gave::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        5 of 5 items passed
+    SIGNOFF PASS bsc_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table:: Sign-off figures, frozen and ECO
+   :header-rows: 1
+
+   * - figure
+     - frozen (``bsc``)
+     - ECO (``bsc_eco``)
+   * - VDD drop at virus power
+     - 1.522% (10.7 mV at clkbuf_leaf_43_clk)
+     - 1.104% (7.73 mV at clkbuf_leaf_43_clk), 27.5% lower
+   * - VSS drop at virus power
+     - 1.321% (9.25 mV at clkbuf_leaf_33_clk)
+     - 1.014% (7.10 mV at ``u_chain5``), 23.2% lower
+   * - power at virus activity
+     - 156.62 mW
+     - 156.63 mW
+   * - setup slack, SS
+     - +18.6 ps
+     - +19.6 ps
+   * - hold slack, FF
+     - +7.7 ps
+     - +7.7 ps
+   * - cells moved, nets routed again
+     -
+     - 0, 171
+
+The worst VSS drop after the ECO sits at a partition's supply pins
+(``u_chain5``), which the M8 straps over the partitions lowered less than
+the spine. The estimate's own gain (30.1% and 26.6%) was larger than
+sign-off's on both rails.
+
 Databases
 ---------
 
@@ -338,22 +387,12 @@ run while the database and DEF stay the same.
 Open points
 -----------
 
-- Sign-off's IR run on the ECO has not been run. The prediction rests on an
-  estimate whose solver reads the partitions' supply points lower than the
-  sign-off does, which the pin-by-pin scaling covers only as far as each
-  pin's ratio carries over.
-- The rest of the ECO's sign-off (timing, parasitics, DRC, LVS) has not been
-  run, nor has its equivalence.
 - The instance powers are those of the frozen top. The ECO keeps the
   netlist, but the clock nets' extra capacitance raises their switching
   power a little, which the estimate leaves out.
-- ``eco-top`` is also the target name of the frozen flow's own ECO stage in
-  ``flow/top.mk``. Make merges the two, so ``make ir-eco-top`` first checks the
-  frozen ``eco.odb`` and ``final.odb`` and would rebuild them if their inputs
-  changed. This run built the files of ``build/bsc_eco/`` by name.
-- The stage reads the frozen sign-off's instance powers, partition report
-  and IR voltages from the release run's folder (``TOP_ECO_SIGNOFF``). On a
-  machine without that folder it stops at its first step with the missing
-  file named.
+- The stage reads the frozen top's sign-off instance powers and the
+  partition's sign-off report (``TOP_ECO_SIGNOFF``, by default
+  ``build/signoff``), so it runs after the frozen levels' sign-off. Without
+  them it stops at its first step with the missing file named.
 - ``ir-eco-top-bad`` is not part of ``make ci``, since it needs the ECO's own
   IR runs.

@@ -1,8 +1,8 @@
 Runs
 ====
 
-``runs/signoff.csv`` holds the figures of the last whole sign-off run of the
-partition; the sign-off command writes it with ``--record``.
+``runs/signoff.csv`` holds the figures of the last whole sign-off run of
+each configuration; the sign-off command writes it with ``--record``.
 
 One row for each run that reached a stage and decided something. Slacks are
 in ps at SS (hold at FF where the run had both corners; before the clock tree
@@ -252,3 +252,43 @@ records beside this table give the paths, causes and fixes.
      - 0
      - SIGNOFF PASS at both levels; IR 0.316% and 1.522%; combined 2.47% at 1.25 times virus power; every script passes
      - ``release.rst``, ``closure.rst``
+   * - routed power over half-symbol windows
+     - whole block
+     - routed netlists, TT
+     -
+     -
+     -
+     -
+     -
+     - 84.39 mW and 101.04 mW standard-cell power, ratio 1.197 (under 1.20)
+     - ``power_routed.rst``
+   * - partition IR hot-spot ECO
+     - ``bsc_chain``
+     - ECO on the routed database, whole sign-off
+     - +38.3 (sign-off)
+     - 0
+     - +8.1 at FF (sign-off)
+     - 0
+     - 0
+     - 9 M5 straps, 14 leaf buffers moved, 141 nets routed again; IR 0.181% / 0.188% (frozen 0.247% / 0.316%)
+     - ``eco_chain.rst``
+   * - top IR hot-spot ECO
+     - ``bsc``
+     - ECO on the routed database, whole sign-off
+     - +19.6 (sign-off)
+     - 0
+     - +7.7 at FF (sign-off)
+     - 0
+     - 0
+     - 41 M8 and 26 M7 straps, no cell moved, 171 nets routed again; IR 1.104% / 1.014% (frozen 1.522% / 1.321%)
+     - ``eco_top.rst``
+   * - release 1.0, ``make -k signoff`` from a clean checkout of 83fd425
+     - both levels and both ECOs
+     - GDS, ECOs, whole sign-off of four configurations, own scripts
+     - +38.3 partition, +19.6 top; flat +9.3
+     - 0
+     - +8.1 partition, +7.7 top, flat +7.9 at FF
+     - 0
+     - 0
+     - SIGNOFF PASS for all four; combined 1.92% at 1.25 times virus power; routed power ratio 1.197 fails
+     - ``release.rst``

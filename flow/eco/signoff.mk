@@ -3,7 +3,7 @@
 IR_ECO := $(BUILD)/ir_eco
 REPORTS_ECO := $(BUILD)/reports_eco
 
-.PHONY: signoff-chain-eco signoff-top-eco ir-maps-eco combined-ir-eco flat-timing-eco ir-eco-goals \
+.PHONY: picture-chain-eco signoff-chain-eco signoff-top-eco ir-maps-eco combined-ir-eco flat-timing-eco ir-eco-goals \
     ir-eco-goals-bad
 
 # The frozen level's sign-off comes first, since the partition's ECO takes
@@ -64,3 +64,9 @@ ir-eco-goals-bad:
 	grep -q "unreadable drop/VSS item" $(IR_ECO)/goals_bad.log \
 	    || { echo "ir-eco-goals-bad: missing: unreadable drop/VSS item"; exit 1; }
 	@echo "ir-eco-goals-bad: the check failed on each bad input as expected"
+
+# Rewrites the README's picture of the partition after its ECO
+picture-chain-eco: $(CHAIN_ECO)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=260.0 PICTURE_DEF=$(CHAIN_ECO)/final.def PICTURE_DIR=$(CHAIN_ECO)/pictures \
+	    PICTURE_NAME=final openroad -no_splash -exit flow/chain/picture.tcl
+	cp $(CHAIN_ECO)/pictures/final.png doc/pictures/bsc_chain_eco.png
