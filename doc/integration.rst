@@ -275,7 +275,8 @@ power through its M6 pins.
 Under the power virus the block draws about 157 mW in sign-off's own power
 run (the eight partitions at 17.3 mW each, the 32 SRAMs counted at 2.5 mW
 each), and its routed standard cells 101 mW in the gate-level virus window
-at TT (run record *Power of the routed block*).
+at TT (run record *Power of the routed block for the sustained workload and
+the power virus*).
 
 The hand-off is taken from the IR hot-spot ECO of both levels, which added
 straps and vias over the hot spots of the frozen design and moved 14 clock

@@ -1,6 +1,179 @@
 Release run from a clean checkout
 =================================
 
+Release 1.0
+-----------
+
+``make -k signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit
+83fd425 beside the locked limits, with an empty ``build/`` and an empty home
+folder, and ended after 125 min 9 s with exit 2: ``make -k`` ran every target, and only
+``power-routed`` failed, on the ratio. It rebuilt both levels from the
+RTL to GDS, ran the whole sign-off of the frozen partition and top, applied
+the IR hot-spot ECO to each routed database (partition first, the top
+assembled with the partition's ECO views and GDS), ran the whole sign-off of
+both ECO databases, and then the project's own scripts and the hand-off. The
+frozen and ECO databases equal those of the working build (final DEFs
+``8d44f68cc3a7`` and ``8bcae526e0b7`` frozen, ``b825b275e583`` and
+``387defa37f8d`` after the ECO). An earlier start from 0bd945e, before the
+ECO stages were committed, gave SIGNOFF PASS for both frozen levels and was
+stopped. A second start from 83fd425 without ``--record`` was stopped
+after ten minutes, because the ECO levels' record check needs their rows in
+``runs/signoff.csv``.
+
+.. list-table:: Sign-off of the four configurations
+   :header-rows: 1
+
+   * - configuration
+     - time
+     - verdict
+   * - ``bsc_chain`` (frozen)
+     - 15 min 30 s
+     - SIGNOFF PASS, 28 passed
+   * - ``bsc`` (frozen)
+     - 29 min 38 s
+     - SIGNOFF PASS, 29 passed
+   * - ``bsc_chain_eco``
+     - 14 min 39 s
+     - SIGNOFF PASS, 29 passed (frozen included)
+   * - ``bsc_eco``
+     - 33 min 13 s
+     - SIGNOFF PASS, 30 passed (frozen and levels included)
+
+The record check was not applicable in this run, since ``--record`` wrote
+the figures to ``runs/signoff.csv`` instead of comparing them; the
+``--release`` runs below compared them.
+
+.. list-table:: Figures of the frozen and ECO databases
+   :header-rows: 1
+
+   * - figure
+     - ``bsc_chain``
+     - ``bsc_chain_eco``
+     - ``bsc``
+     - ``bsc_eco``
+   * - setup slack at SS
+     - +38.2 ps
+     - +38.3 ps
+     - +18.6 ps
+     - +19.6 ps
+   * - hold slack at FF
+     - +8.1 ps
+     - +8.1 ps
+     - +7.7 ps
+     - +7.7 ps
+   * - IR drop at virus power, VDD
+     - 0.247%
+     - 0.181% (26.8% lower)
+     - 1.522%
+     - 1.104% (27.5% lower)
+   * - IR drop at virus power, VSS
+     - 0.316%
+     - 0.188% (40.4% lower)
+     - 1.321%
+     - 1.014% (23.2% lower)
+   * - goal on the worse rail
+     -
+     - at most 0.2529%
+     -
+     - at most 1.2179%
+   * - power, sign-off's own run
+     - 17.32 mW
+     - 17.32 mW
+     - 156.62 mW
+     - 156.63 mW
+   * - cells moved, nets routed again
+     -
+     - 14, 141
+     -
+     - 0, 171
+   * - mutants caught, all / control
+     - 29 of 30 / 17 of 20
+     - 29 of 30 / 17 of 20
+     - 28 of 30 / 17 of 20
+     - 28 of 30 / 17 of 20
+   * - coverage, lines / branches
+     - 99.1% / 99.2%
+     - 99.1% / 99.2%
+     - 98.9% / 98.5%
+     - 98.9% / 98.5%
+
+Own scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - scan shift simulation, final netlists
+     - PASS at both levels, every chain shifts its pattern intact
+   * - four-state reset simulation
+     - PASS at both levels, no control output unknown after reset
+   * - power estimate, synthesized netlists
+     - ratio 1.258, PASS
+   * - routed power, gate-level activity over half-symbol windows
+     - **FAIL**: virus 101.04 mW against 84.39 mW of standard cells, ratio
+       1.197 against 1.20 (``signoff/pending``)
+   * - IR maps of the frozen databases at virus power
+     - partition 0.31% / 0.44%, top 1.92% / 1.72% (VDD / VSS); the
+       partition's VSS map is over its 0.4% share, reported and not failed
+   * - IR maps of the ECO databases at virus power
+     - partition 0.22% / 0.20%, top 1.32% / 1.25%, every level within its
+       share
+   * - combined IR at 1.25 times power, frozen
+     - virus 2.79% / 2.69%, sustained 2.20% / 2.16%, PASS
+   * - combined IR at 1.25 times power, ECO
+     - virus 1.92% / 1.82%, sustained 1.60% / 1.53%, PASS
+   * - per-rail drop of the ECO against the frozen database
+     - partition 26.8% / 40.4% lower, top 27.5% / 23.2% lower, PASS
+   * - flat timing, frozen
+     - setup +9.4 ps (func, SS), hold +7.8 ps (FF), clk spread 29.8 ps, PASS
+   * - flat timing, ECO
+     - setup +9.3 ps (func, SS), hold +7.9 ps (FF), clk spread 27.5 ps, PASS
+   * - Vt mix
+     - SLVT 11.1% of the partition, 10.7% of the top's own cells, 11.0% of
+       the block's 222,808 cells, PASS
+   * - layout report, frozen levels
+     - PASS; spine's clk spread within 30 ps
+   * - hand-off constraints
+     - each of the four SDCs stands alone and reads back within 0.1 ps of
+       the project's worst slacks
+   * - hand-off
+     - 62 files from the ECO databases under ``build/handoff`` with their
+       manifest
+
+``signoff run --release`` then ran on each of the four configurations in the
+same clone, each with its own output folder, after ``runs/signoff.csv`` held
+the run's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - time
+     - verdict
+   * - ``bsc_chain``
+     - 30 min 2 s
+     - SIGNOFF PASS, 29 passed (record included)
+   * - ``bsc_chain_eco``
+     - 30 min 13 s
+     - SIGNOFF PASS, 30 passed (frozen and record included)
+   * - ``bsc``
+     - 49 min 22 s
+     - SIGNOFF PASS, 30 passed (levels and record included)
+   * - ``bsc_eco``
+     - 51 min 14 s
+     - SIGNOFF PASS, 31 passed (frozen, levels and record included)
+
+The four ran two at a time beside the end of the main run, so their times
+are longer than the main run's. The release bars do not read the project's
+own rows of ``signoff/pending``, so the routed power ratio, which is such a
+row, stays open beside these verdicts.
+
+The hand-off of this run holds 62 files from the ECO databases, its manifest
+naming 83fd425 with one file changed since (``runs/signoff.csv``, which
+``--record`` rewrote and which is committed after the run). A CI run of
+1d5b451 from a clean clone with an empty home folder passed in 15 min 6 s.
+
 Run from 49eb597, at the locked outline
 ---------------------------------------
 
