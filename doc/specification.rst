@@ -941,6 +941,15 @@ activity of both runs over whole symbols, before any work on the grid. The
 ratio is measured again on the routed database, and the run table in
 ``runs/`` keeps both figures with their runs.
 
+On the routed database each workload is simulated at gate level over 4,096
+cycles, half a symbol, because tracing every pin runs at a few cycles a
+second. The sustained workload's window starts at the first transfer of
+symbol 4 and carries that symbol's share of guard bins. The virus's window
+starts 1,024 cycles into symbol 4, so that it holds the layer-weight commit
+and 4,096 of the residual pass's 5,247 cycles, with both CORDIC lanes and
+the energy sums busy. Of the windows compared on the synthesized netlists,
+this one drew the most power.
+
 Test and scan
 =============
 
