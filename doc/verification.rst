@@ -256,6 +256,13 @@ the failure.
        sustained workload, on the synthesized netlists and on the routed
        ones.
      - a missing run, and the same workload given twice
+   * - gated clocks (``make gated-clocks``)
+     - Every pin below each clock gate carries, in both power runs and both
+       workloads, the activity that the simulation gives the gate's output,
+       and each gate's clock input toggles at its clock's rate. Lists the
+       gates with the registers behind them and their duty.
+     - the routed run with every gated branch set to its clock's rate, and a
+       list cut short
    * - IR maps (``make ir-maps``)
      - Static drop maps of both workloads at both levels, on the final
        databases; reported against the levels' shares, not judged.

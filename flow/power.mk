@@ -65,12 +65,14 @@ $(POWER)/%.saif: $(POWER)/%.vcd flow/power/activity.py flow/netlist_ports.py $(P
 
 # Power at the typical corner. Most of the time goes into the tool's power
 # report, about seven minutes for each run.
-$(POWER)/%_power.log: $(POWER)/%.saif flow/power/estimate.tcl $(TOP_SDC) $(POWER_NETLISTS)
+$(POWER)/%_power.log: $(POWER)/%.saif flow/power/estimate.tcl flow/power/gated_clocks.tcl $(TOP_SDC) $(POWER_NETLISTS)
 	LIBS="$(LIBS_TT)" NETLISTS="$(POWER_NETLISTS)" TOP=$(TOP_NAME) SDC=$(TOP_SDC) SAIF=$< SCOPE=$(POWER_SCOPE) \
 	    PINS=$(POWER)/$*_pins.txt MIN_SHARE=$(POWER_MIN_SHARE) INPUT_ACTIVITY=$(POWER_INPUT_ACTIVITY) \
-	    SRAM_CELL=fakeram_256x64 sta -no_splash -threads $(POWER_THREADS) -exit flow/power/estimate.tcl 2>&1 \
+	    SRAM_CELL=fakeram_256x64 GATED_CLOCKS=$(POWER)/$*_gated.txt \
+	    sta -no_splash -threads $(POWER_THREADS) -exit flow/power/estimate.tcl 2>&1 \
 	    | grep -v '^Warning 1212' | tee $@
 	@grep -q '^Total ' $@ || { echo "power: no power report for $*"; exit 1; }
+	@grep -q '^gated clocks written ' $@ || { echo "power: no gated clock list for $*"; exit 1; }
 
 # The estimate must stop on a run that never opens its window, on a dump that
 # leaves registers unannotated, on a missing run and on two equal reports
@@ -196,17 +198,20 @@ $(POWER_GATE_SAIFS): $(POWER_GATE)/%.saif: $(POWER_GATE)/obj/sim $(POWER_GATE)/%
 
 # Power with the clock trees propagated and each partition's wires read once
 # per copy
+POWER_ROUTED_SCRIPT := flow/power/routed.tcl
 $(POWER_ROUTED_REPORTS): private THREADS := $(POWER_THREADS)
-$(POWER_ROUTED_REPORTS): $(POWER_ROUTED)/%_power.log: $(POWER_GATE)/%.saif flow/power/routed.tcl $(TOP_SDC) \
-    $(POWER_ROUTED_VIEWS)
+$(POWER_ROUTED_REPORTS): $(POWER_ROUTED)/%_power.log: $(POWER_GATE)/%.saif flow/power/routed.tcl \
+    flow/power/gated_clocks.tcl $(TOP_SDC) $(POWER_ROUTED_VIEWS)
 	mkdir -p $(@D)
 	LIBS="$(LIBS_TT)" CHAIN_NETLIST=$(POWER_ROUTED_CHAIN_NETLIST) CHAIN_SPEF=$(POWER_ROUTED_CHAIN_SPEF) \
 	    TOP_NETLIST=$(POWER_ROUTED_TOP_NETLIST) TOP_SPEF=$(POWER_ROUTED_TOP_SPEF) TOP=$(TOP_NAME) SDC=$(TOP_SDC) \
 	    PARTITIONS="$(foreach index,$(shell seq 0 $$(($(POWER_PARTITIONS) - 1))),u_chain$(index))" \
 	    SAIF=$< SCOPE=$(POWER_SCOPE) MIN_SHARE=$(POWER_MIN_SHARE) INPUT_ACTIVITY=$(POWER_INPUT_ACTIVITY) \
 	    SRAM_CELL=fakeram_256x64 INSTANCE_POWER=$(POWER_ROUTED)/$*_instances.txt \
-	    $(LAYOUT_RUN) flow/power/routed.tcl 2>&1 | grep -v '^\[WARNING STA-1212\]' | tee $@
+	    GATED_CLOCKS=$(POWER_ROUTED)/$*_gated.txt $(LAYOUT_RUN) $(POWER_ROUTED_SCRIPT) 2>&1 \
+	    | grep -v '^\[WARNING STA-1212\]' | tee $@
 	@grep -q '^instance powers written ' $@ || { echo "power: no power report for $*"; exit 1; }
+	@grep -q '^gated clocks written ' $@ || { echo "power: no gated clock list for $*"; exit 1; }
 
 # The routed power run must stop on a missing run, on two equal reports, on
 # a window opened at another offset than its run asks for, on activity read
@@ -250,6 +255,47 @@ power-routed-bad: $(POWER_ROUTED)/$(POWER_SUSTAINED)_power.log
 	    echo "power-routed-bad: a dump without the partitions passed"; exit 1; fi
 	@grep -E "^pins annotated|^power: the annotated share" $(POWER_ROUTED_BAD)/partial.log
 	@echo "power-routed-bad: the routed power run failed on each bad input as expected"
+
+# ---------------------------------------------------------------------------
+# Gated clock branches of both power runs
+
+# Each pin below a clock gate must carry the activity that the simulation
+# gives the gate's output, in the routed run and in the estimate
+GATED_CLOCKS = $(PYTHON) flow/power/gated_clocks.py --runs $(POWER_RUNS) --scope $(POWER_SCOPE)
+
+.PHONY: gated-clocks gated-clocks-bad
+
+gated-clocks: $(POWER_ROUTED_REPORTS) $(POWER_REPORTS)
+	$(GATED_CLOCKS) --dump '$(POWER_ROUTED)/{run}_gated.txt' --saif '$(POWER_GATE)/{run}.saif' \
+	    --instances '$(POWER_ROUTED)/{run}_instances.txt' --table $(POWER_ROUTED)/gated.txt \
+	    --json $(POWER_ROUTED)/gated.json
+	$(GATED_CLOCKS) --dump '$(POWER)/{run}_gated.txt' --saif '$(POWER)/{run}.saif' --table $(POWER)/gated.txt \
+	    --json $(POWER)/gated.json
+
+# The check must fail where the power run gives the gated branches their
+# clock's full activity, as a timer that ignored the gates would, and on a
+# list cut short
+GATED_CLOCKS_CASES := tests/cases/bad_gated_clocks
+GATED_CLOCKS_BAD := $(POWER)/gated_bad
+
+$(GATED_CLOCKS_BAD)/%_power.log: $(POWER_GATE)/%.saif $(GATED_CLOCKS_CASES)/clock_rate.tcl flow/power/routed.tcl \
+    flow/power/gated_clocks.tcl $(TOP_SDC) $(POWER_ROUTED_VIEWS)
+	$(MAKE) --no-print-directory POWER_ROUTED=$(GATED_CLOCKS_BAD) POWER_ROUTED_SCRIPT=$(GATED_CLOCKS_CASES)/clock_rate.tcl \
+	    -o $< $@
+
+gated-clocks-bad: $(POWER_ROUTED_REPORTS) $(foreach run,$(POWER_RUNS),$(GATED_CLOCKS_BAD)/$(run)_power.log)
+	@status=0; $(GATED_CLOCKS) --dump '$(GATED_CLOCKS_BAD)/{run}_gated.txt' --saif '$(POWER_GATE)/{run}.saif' \
+	    --instances '$(GATED_CLOCKS_BAD)/{run}_instances.txt' --table $(GATED_CLOCKS_BAD)/gated.txt \
+	    > $(GATED_CLOCKS_BAD)/clock_rate.log 2>&1 || status=$$?; tail -4 $(GATED_CLOCKS_BAD)/clock_rate.log; \
+	    if [ $$status -ne 1 ]; then echo "gated-clocks-bad: clock rate on the gated branches gave exit $$status"; exit 1; fi
+	@grep -E "^FAIL $(POWER_SUSTAINED): .*, the clock's own activity$$" $(GATED_CLOCKS_BAD)/clock_rate.log | head -1
+	@mkdir -p $(GATED_CLOCKS_BAD)/cut; for run in $(POWER_RUNS); do \
+	    head -n 1000 $(POWER_ROUTED)/$${run}_gated.txt > $(GATED_CLOCKS_BAD)/cut/$${run}_gated.txt; done
+	@status=0; $(GATED_CLOCKS) --dump '$(GATED_CLOCKS_BAD)/cut/{run}_gated.txt' --saif '$(POWER_GATE)/{run}.saif' \
+	    > $(GATED_CLOCKS_BAD)/cut.log 2>&1 || status=$$?; cat $(GATED_CLOCKS_BAD)/cut.log; \
+	    if [ $$status -ne 2 ]; then echo "gated-clocks-bad: a list cut short gave exit $$status"; exit 1; fi
+	@grep -F "no end line, so the list is cut off" $(GATED_CLOCKS_BAD)/cut.log
+	@echo "gated-clocks-bad: the check failed on each bad input as expected"
 
 # ---------------------------------------------------------------------------
 # Static IR maps of both workloads at both levels

@@ -68,6 +68,20 @@ def signoff_rail(texts, rail, what, supply):
     return percent
 
 
+def map_power(directory, run, level):
+    """Power in mW that an IR map was drawn with, both rails alike."""
+    path = directory / f"{run}_{level}.json"
+    result = load_json(path, "IR map")
+    return 1e3 * drop(lookup(result, ("VDD", "power_w"), f"IR map {path}"), f"VDD power_w in {path}")
+
+
+def signoff_power(path):
+    """Power in mW of the sign-off's own power run, which its IR run rests on, or None where not given."""
+    report = load_json(path, "sign-off report")
+    value = report.get("figures", {}).get("power_mw") if isinstance(report.get("figures"), dict) else None
+    return float(value) if isinstance(value, (int, float)) and math.isfinite(value) else None
+
+
 def signoff_drops(path, supply):
     """Worst drop of each rail in percent of the supply, from the items of the sign-off's ir check."""
     report = load_json(path, "sign-off report")
@@ -166,6 +180,22 @@ def main():
                             f"{scaled:.3f}% at {args.scale:g} times power, over {limit:.2f}%")
     lines.append(f"supply {args.supply:g} V, the virus is {args.virus} and the sustained workload {args.sustained}")
     lines.extend(choices)
+
+    # Power behind each figure: a map's drop rests on the routed power run,
+    # the sign-off's on its own power run
+    for run in (args.virus, args.sustained):
+        for level in LEVELS:
+            try:
+                drawn = f"map {map_power(args.maps, run, level):.2f} mW"
+            except InputError:
+                continue
+            if run == args.virus:
+                try:
+                    own = signoff_power(reports[level])
+                except InputError:
+                    own = None
+                drawn += f", sign-off {own:.2f} mW" if own is not None else ", sign-off power not in its report"
+            lines.append(f"{run} {LEVELS[level]} power: {drawn}")
 
     # Verdict
     lines.extend(f"FAIL input: {error}" for error in errors)

@@ -41,3 +41,7 @@ report_power -digits 6
 set srams [get_cells -hierarchical -filter "ref_name == $::env(SRAM_CELL)"]
 puts "sram instances [llength $srams]"
 report_power -instances $srams -digits 6
+
+# Activity of every gated clock branch as this run holds it
+source [file join [file dirname [info script]] gated_clocks.tcl]
+write_gated_clocks $::env(GATED_CLOCKS)

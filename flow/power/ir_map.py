@@ -17,6 +17,8 @@ REPORT = {
     "worst": re.compile(r"^Worstcase IR drop\s*:\s*(\S+) V"),
     "average": re.compile(r"^Average IR drop\s*:\s*(\S+) V"),
 }
+# Sum of the instance powers handed to the run, which the tool rounds
+LISTED = re.compile(r"^ir: ([0-9.]+) mW in (\d+) instances$")
 # Blue through green and yellow to red, from no drop to the worst
 RAMP = np.array([[0, 0, 160], [0, 150, 255], [0, 200, 80], [255, 230, 0], [230, 0, 0]], dtype=float)
 EMPTY = (40, 40, 40)
@@ -34,6 +36,8 @@ def read_log(path):
     reports = {}
     current = None
     for line in path.read_text().splitlines():
+        if match := LISTED.match(line):
+            reports["listed_power_w"] = 1e-3 * float(match.group(1))
         for key, pattern in REPORT.items():
             match = pattern.match(line)
             if not match:
@@ -112,7 +116,7 @@ def main():
         png = Path(f"{args.prefix}_{net.lower()}.png")
         heat_map(png, x, y, drop, args.pitch, args.zoom, max(drop[worst], 1e-9))
         result[net] = {
-            "power_w": report["power"],
+            "power_w": reports.get("listed_power_w", report["power"]),
             "worst_v": float(drop[worst]),
             "worst_share": float(drop[worst] / args.supply),
             "average_v": report["average"],

@@ -30,7 +30,7 @@ set annotated 0
 foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
     foreach pin [get_pins -of_objects $cell] {
         incr listed
-        if {[lindex [get_property $pin activity] 2] eq "saif"} {
+        if {[lindex [get_property $pin activity] 2] in {saif user}} {
             incr annotated
         }
     }
@@ -82,3 +82,7 @@ foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
 }
 close $out
 puts "instance powers written $count"
+
+# Activity of every gated clock branch as this run holds it
+source [file join [file dirname [info script]] gated_clocks.tcl]
+write_gated_clocks $::env(GATED_CLOCKS)

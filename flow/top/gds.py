@@ -112,7 +112,10 @@ def main():
     if empty:
         sys.exit(f"gds: no layout for {len(empty)} masters, such as {', '.join(empty[:5])}")
 
-    layout.write(args.output)
+    # No timestamps, so that the same DEF always gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.output, save)
     print(f"gds: {args.output}, top cell {top.name}, {top.child_instances()} instances, "
           f"database unit {layout.dbu} um")
 
