@@ -15,7 +15,9 @@ plan, the routed clock balance of the top and the hold repair; four more
 cases that it worked through did not hold. Rows H1 to H6 come from a review
 of the IR hot-spot ECO as built, which went beyond the plan in three places
 (M8 straps over the whole top, no spine buffer moved, four partition straps
-tied to one M6 pin only); the cases in H7 did not hold. Each
+tied to one M6 pin only); the cases in H7 did not hold. Row P1 comes from
+a look at the routed power run after release 1.0, whose record said that
+the timer clocks every register whatever its clock gate does. Each
 fix is now part of the specification (*Bolsena-BSC specification*) or of
 *Bolsena-BSC interface*.
 
@@ -372,3 +374,20 @@ covers the row. *Bolsena-BSC verification plan* describes both.
        partitions; the flat spread at SS fell to 27.5 ps.
      - Sign-off's frozen, routing and drc checks of both ECO levels;
        ``make flat-timing-eco``
+   * - P1
+     - minor (case does not hold)
+     - The routed power record said that the timer gives every clock pin its
+       clock's activity. Were that so, the 5,120 pilot sum registers of each
+       partition, behind gates that stay closed through the sustained
+       window, would count as clocked every cycle. Both workloads would gain
+       about 100 mW and the ratio would fall from its true value.
+     - The power runs already take the simulated activity below each gate
+       and the clock's rate only above the gates; with the branches forced to
+       the clock's rate the figures become 192.50 and 208.19 mW, ratio 1.082.
+       Both runs now list every gated branch with the activity they hold,
+       an own check fails where a pin below a gate departs from its gate's
+       simulated activity, and the record was corrected. The ratio stays
+       1.197.
+     - ``make gated-clocks``, ``make gated-clocks-bad`` (run record *Gated
+       clocks in the power runs*)
+

@@ -950,6 +950,17 @@ and 4,096 of the residual pass's 5,247 cycles, with both CORDIC lanes and
 the energy sums busy. Of the windows compared on the synthesized netlists,
 this one drew the most power.
 
+Clock gates stop the clocks of 5,120 of a partition's 6,534 registers (the
+pilot subband sums, whose gates open for one cycle at the end of their
+subband and not at all in a symbol without pilots) and of the shadow banks,
+the output FIFO, the register file and the status crossing. Both power runs
+count every branch below a gate at the activity that the simulation gives
+the gate's output, and the clock tree above the gates at the clock's rate,
+and ``make gated-clocks`` fails where a pin below a gate departs from its
+gate's activity. In both windows the branches below the gates draw under
+1.5 mW, while the tree above them and the gates draw 17.3 mW whatever the
+workload, so the ratio rests on the data path.
+
 Test and scan
 =============
 

@@ -149,3 +149,15 @@ The second case is a dump without the unpacked arrays, which leaves 5,503
 registers unmatched, and the last one compares the workload's report with
 itself. The full estimate takes about seven minutes with the two runs side by
 side, almost all of it in the tool's power report.
+
+Gated clocks
+------------
+
+The netlists have no clock tree, so each clock gate drives its registers
+directly, and the timer gives those clock pins the activity that the SAIF
+holds for the gate's output (origin ``propagated``), not the clock's. The
+same list and check as in the routed run (``make gated-clocks``) passed on
+both runs of the estimate at commit ``bb3cc71``, 1,136 gates and 45,169
+pins, so the estimate counts a closed gate's registers as idle and needed no
+change. Its figures stood at 205.86 and 259.02 mW, ratio 1.258 (run record
+*Gated clocks in the power runs*).

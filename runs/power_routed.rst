@@ -8,7 +8,9 @@ times the standard-cell power of the sustained workload (101.04 against
 84.39 mW), just under the 1.20 that the specification asks for in its section
 "Workloads and power", so ``make power-routed`` fails. A partition draws
 9.81 mW of standard-cell power in the virus window, against 7.28 mW in the
-sign-off's own figure, which averages the whole virus run. The sections from
+sign-off's own figure, which averages the whole virus run. Measured again
+with every gated clock branch held to its gate's simulated activity, the
+figures stand (run record *Gated clocks in the power runs*). The sections from
 "The first run" on record the first run, whose windows were the first 2,048
 cycles of symbol 4 and gave 1.322.
 
@@ -321,7 +323,7 @@ per level and checks against the report's own groups to within 0.1%.
      - 0.110
      - 0
 
-The pins left out are the clock pins of registers and clock gates, see below.
+The pins left out are clock pins above the clock gates, see below.
 
 Results of the first run
 ------------------------
@@ -393,8 +395,11 @@ The partitions draw 7.35 to 7.61 mW each in the workload and 9.52 to 9.91 mW
 in the virus, so the eight copies stay within 4% of each other. The virus
 adds its power almost all in the combinational logic of the partitions and
 of the top, where the full-scale random data and the solver pass switch the
-multipliers. The clock trees draw the same 17.0 mW in both runs, because the
-timer takes each clock pin's activity from its clock. Leakage is 0.7 mW.
+multipliers. The clock trees draw the same 17.0 mW in both runs. That is
+the tree above the clock gates and the gates themselves, which toggle at the
+clock's rate in any workload, while every branch below a gate takes its
+simulated activity (run record *Gated clocks in the power runs*). Leakage is
+0.7 mW.
 The 32 SRAMs draw 99.3 mW in their typical view and are left out of every
 figure above.
 
@@ -489,10 +494,12 @@ What is an estimate or unchecked
 - There is one seed per workload, and the run is two-state from a random
   start, so no net is unknown in the window (0 of 3,777,371 signals).
 - Zero delay, so glitches are left out, as they are in the sign-off's figure.
-- 17,902 pins (1.7%) are the clock pins of registers and clock gates. The
-  SAIF covers them, but the timer takes their activity from the clock, so
-  they count as unannotated here. Every other cell pin takes its activity from
-  the SAIF.
+- 17,902 pins (1.7%) are clock pins on the tree above the clock gates:
+  buffer inputs and the clock pins of the gates and of the registers that no
+  gate stops. The SAIF covers them, but the timer takes their activity from
+  the clock, which gives the same two transitions a cycle, so they count as
+  unannotated here. Every other cell pin, those below the gates included,
+  takes its activity from the SAIF.
 - 350 drivers have no parasitics in the SPEF read, and their nets count with
   pin loads only.
 - The SRAMs use the kit's typical view, and the whole run is at the typical

@@ -292,3 +292,13 @@ records beside this table give the paths, causes and fixes.
      - 0
      - SIGNOFF PASS for all four; combined 1.92% at 1.25 times virus power; routed power ratio 1.197 fails
      - ``release.rst``
+   * - routed power measured again with every gated clock branch checked
+     - whole block
+     - routed netlists of release 1.0, TT
+     -
+     -
+     -
+     -
+     -
+     - 84.39 mW and 101.04 mW, ratio 1.197 (unchanged, under 1.20); 1,136 gates, branches below them under 1.5 mW; 192.50 and 208.19 mW, ratio 1.082, with the branches at the clock's rate
+     - ``power_gated_clocks.rst``

@@ -120,7 +120,7 @@ $(TOP_ECO)/timing.txt: $(TOP_ECO)/final.odb
 	mv $@.new $@
 
 # The GDS with the kit's cells and the partition's ECO layout merged in
-$(TOP_ECO)/final.gds: $(TOP_ECO)/final.odb
+$(TOP_ECO)/final.gds: $(TOP_ECO)/final.odb flow/top/gds.py
 	time $(PYTHON) flow/top/gds.py --def $(TOP_ECO)/final.def --lef $(LEFS) $(TOP_ECO_CHAIN_LEF) \
 	    --gds $(TOP_GDS_CELLS) --tech $(KIT_DIR)/KLayout/asap7.lyt --partition bsc_chain=$(abspath $(TOP_ECO_CHAIN_GDS)) \
 	    --blank fakeram_256x64 -o $@ 2>&1 | tee $(TOP_ECO)/gds.log
