@@ -67,7 +67,9 @@ changed. Everything else,
 including the sign-off, power and IR runs, is taken as it stands.
 ``MANIFEST.txt`` gives the commit, the number of files changed or added since
 that commit, and the SHA-256 of every file, so a copy can be checked with
-``grep -v '^#' MANIFEST.txt | sha256sum -c``.
+``grep -v '^#' MANIFEST.txt | sha256sum -c``. Both levels' GDS files are
+written without time stamps, so a rebuild of the same commit gives the same
+checksums for them, and the manifest shows whether a rebuilt layout matches.
 
 .. list-table::
    :header-rows: 1
