@@ -1,6 +1,128 @@
 Release run from a clean checkout
 =================================
 
+Release 1.0.1
+-------------
+
+``make -k signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit
+bd4d79c beside the locked limits, with an empty ``build/`` and an empty home
+folder, and ended after 129 min 10 s with exit 2: ``make -k`` ran every
+target, and only ``power-routed`` failed, on the ratio. The release differs
+from 1.0 by the gated clock check in both power runs (``make
+gated-clocks``), the exact power in the IR maps and the combined table, and
+GDS files written without time stamps. Nothing in the design or its layout
+scripts changed, and the final DEFs of all four databases equal release
+1.0's (``8d44f68cc3a7``, ``8bcae526e0b7``, ``b825b275e583``,
+``387defa37f8d``). Every figure of the sign-off equals release 1.0's, so
+``--record`` left ``runs/signoff.csv`` as it was.
+
+.. list-table:: Sign-off of the four configurations
+   :header-rows: 1
+
+   * - configuration
+     - time
+     - verdict
+   * - ``bsc_chain`` (frozen)
+     - 15 min 48 s
+     - SIGNOFF PASS, 28 passed
+   * - ``bsc`` (frozen)
+     - 31 min 52 s
+     - SIGNOFF PASS, 29 passed
+   * - ``bsc_chain_eco``
+     - 15 min 57 s
+     - SIGNOFF PASS, 29 passed (frozen included)
+   * - ``bsc_eco``
+     - 32 min 2 s
+     - SIGNOFF PASS, 30 passed (frozen and levels included)
+
+Setup and hold slack, IR drop, power, mutants and coverage are those of the
+table in section Release 1.0. The own scripts gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - scan shift and four-state reset simulation
+     - PASS at both levels
+   * - power estimate, synthesized netlists
+     - ratio 1.258, PASS
+   * - routed power
+     - **FAIL**: virus 101.04 mW against 84.39 mW of standard cells, ratio
+       1.197 against 1.20 (``signoff/pending``)
+   * - gated clocks, routed run and estimate
+     - PASS, every pin of 1,136 gated branches (51,801 and 45,169 pins)
+       holds its gate's simulated activity in both workloads
+   * - IR maps, frozen and ECO, at virus power
+     - frozen partition 0.31% / 0.44% (VSS over its share, reported), top
+       1.92% / 1.72%; ECO partition 0.22% / 0.20%, top 1.32% / 1.25%, drawn
+       with 19.98 mW for the busiest partition and 181.04 mW at the top
+   * - combined IR at 1.25 times power, ECO
+     - virus 1.924% / 1.821%, sustained 1.595% / 1.526%, PASS
+   * - per-rail drop of the ECO against the frozen database
+     - partition 26.8% / 40.4% lower, top 27.5% / 23.2% lower, PASS
+   * - flat timing, ECO
+     - setup +9.3 ps (func, SS), hold +7.9 ps (FF), clk spread 27.5 ps, PASS
+   * - Vt mix and layout report
+     - SLVT 11.0% of the block's 222,808 cells, PASS; layout report PASS
+   * - hand-off
+     - 62 files from the ECO databases, manifest naming bd4d79c with no
+       file changed since
+
+The GDS files of this run have the same SHA-256 as a second build of the
+same commit in the working tree, where the top's GDS was written twice and
+the ECO top's once from the same DEFs and partition layouts. The
+partition's GDS files also equal those of release 1.0, which were already
+written without time stamps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - this run
+     - second build
+   * - ``bsc_chain``
+     - ``d9581ee0f95b``
+     - ``d9581ee0f95b``
+   * - ``bsc``
+     - ``1651394c4d27``
+     - ``1651394c4d27`` (twice)
+   * - ``bsc_chain_eco``
+     - ``2df3693cb491``
+     - ``2df3693cb491``
+   * - ``bsc_eco``
+     - ``e45235042eb9``
+     - ``e45235042eb9``
+
+``signoff run --release`` then ran on each of the four configurations in the
+same clone, each with its own output folder, the first three while the main
+run went on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - time
+     - verdict
+   * - ``bsc_chain``
+     - 30 min 22 s
+     - SIGNOFF PASS, 29 passed (record included)
+   * - ``bsc``
+     - 61 min 39 s
+     - SIGNOFF PASS, 30 passed (levels and record included)
+   * - ``bsc_chain_eco``
+     - 41 min 9 s
+     - SIGNOFF PASS, 30 passed (frozen and record included)
+   * - ``bsc_eco``
+     - 60 min 45 s
+     - SIGNOFF PASS, 31 passed (frozen, levels and record included)
+
+As in release 1.0, the release bars do not read the project's own rows of
+``signoff/pending``, so the routed power ratio stays open beside these
+verdicts, and release 1.0.1 is not signed off. A CI run of 26072a6 from a
+clean clone with an empty home folder passed in 15 min 8 s; the later
+commits change documents only.
+
 Release 1.0
 -----------
 

@@ -302,3 +302,13 @@ records beside this table give the paths, causes and fixes.
      -
      - 84.39 mW and 101.04 mW, ratio 1.197 (unchanged, under 1.20); 1,136 gates, branches below them under 1.5 mW; 192.50 and 208.19 mW, ratio 1.082, with the branches at the clock's rate
      - ``power_gated_clocks.rst``
+   * - release 1.0.1, ``make -k signoff`` from a clean checkout of bd4d79c
+     - both levels and both ECOs
+     - GDS, ECOs, whole sign-off of four configurations, own scripts
+     - +38.3 partition, +19.6 top; flat +9.3
+     - 0
+     - +8.1 partition, +7.7 top, flat +7.9 at FF
+     - 0
+     - 0
+     - SIGNOFF PASS for all four, figures equal to release 1.0; gated clocks PASS; routed power ratio 1.197 fails; GDS equal between two builds
+     - ``release.rst``
