@@ -364,6 +364,7 @@ module bsc
   bsc_solver u_solver (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .symbol_start   (symbol_start),
     .start_pass     (start_pass),
     .slow           (solver_slow),

@@ -6,12 +6,15 @@
 // them. With 16 subbands a chain's fit (about 390 cycles) hides behind its
 // 544 bus cycles, so a pass ends after about 4,900 cycles with the commit
 // writes (6,300 with 32 subbands). Angles are in 2^-16 turns, phases in 2^-24
-// turns and the slope in 2^-24 turns per bin.
+// turns and the slope in 2^-24 turns per bin. Every register but the pass
+// state sits behind one of six clock gates, which open at the start of a pass
+// and close DRAIN_CYCLES after its end, so an idle solver draws no clock.
 module bsc_solver
   import bsc_pkg::*;
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    symbol_start,
   input  logic                    start_pass,
   input  logic                    slow,
@@ -62,6 +65,81 @@ module bsc_solver
   assign abort = symbol_start && busy;
   assign clear_units = start_now || abort;
 
+  // Clock gates of the pass
+  // The gates stay open DRAIN_CYCLES after a pass ends, so that after an
+  // abort the divider (32 cycles) and the lanes run down as they did with a
+  // free clock, and the status pulses return to 0.
+  localparam int DRAIN_CYCLES = 48;
+
+  logic [5:0] drain_q;
+  logic       clock_open;
+  logic       lane0_clk;
+  logic       lane1_clk;
+  logic       fit_clk;
+  logic       residual_clk;
+  logic       sequencer_clk;
+  logic       ramp_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_q <= 6'd0;
+    end else if (busy) begin
+      drain_q <= 6'(DRAIN_CYCLES);
+    end else if (drain_q != 6'd0) begin
+      drain_q <= drain_q - 6'd1;
+    end
+  end
+
+  assign clock_open = start_now || busy || drain_q != 6'd0;
+
+  bsc_clock_gate u_lane0_gate (
+    .clk         (clk),
+    .enable      (clock_open),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (lane0_clk)
+  );
+
+  bsc_clock_gate u_lane1_gate (
+    .clk         (clk),
+    .enable      (clock_open),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (lane1_clk)
+  );
+
+  bsc_clock_gate u_fit_gate (
+    .clk         (clk),
+    .enable      (clock_open),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fit_clk)
+  );
+
+  bsc_clock_gate u_residual_gate (
+    .clk         (clk),
+    .enable      (clock_open),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (residual_clk)
+  );
+
+  bsc_clock_gate u_sequencer_gate (
+    .clk         (clk),
+    .enable      (clock_open),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sequencer_clk)
+  );
+
+  bsc_clock_gate u_ramp_gate (
+    .clk         (clk),
+    .enable      (clock_open),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ramp_clk)
+  );
+
   // Settings of the pass
   logic [15:0] threshold_q;
   logic [15:0] spacing_q;
@@ -70,7 +148,7 @@ module bsc_solver
   logic [9:0]  pilot_first_q;
   logic [9:0]  pilot_last_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (start_now) begin
       threshold_q <= threshold;
       spacing_q <= spacing;
@@ -130,7 +208,7 @@ module bsc_solver
     .WIDTH      (LANE_WIDTH),
     .ANGLE_BITS (LANE_ANGLE_BITS)
   ) u_lane0 (
-    .clk        (clk),
+    .clk        (lane0_clk),
     .rst_n      (rst_n),
     .clear      (clear_units),
     .in_valid   (arrival_valid),
@@ -152,7 +230,7 @@ module bsc_solver
     .WIDTH      (LANE_WIDTH),
     .ANGLE_BITS (LANE_ANGLE_BITS)
   ) u_lane1 (
-    .clk        (clk),
+    .clk        (lane1_clk),
     .rst_n      (rst_n),
     .clear      (clear_units),
     .in_valid   (arrival_valid && !arrival_sum),
@@ -170,7 +248,7 @@ module bsc_solver
   );
 
   bsc_fit u_fit (
-    .clk         (clk),
+    .clk         (fit_clk),
     .rst_n       (rst_n),
     .clear       (clear_units),
     .start       (fit_start_q),
@@ -190,7 +268,7 @@ module bsc_solver
     .WIDTH      (LANE_WIDTH),
     .ANGLE_BITS (LANE_ANGLE_BITS)
   ) u_residual (
-    .clk               (clk),
+    .clk               (residual_clk),
     .rst_n             (rst_n),
     .clear             (clear_units),
     .threshold         (threshold_q),
@@ -243,7 +321,7 @@ module bsc_solver
   end
 
   // Chain sequencing
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!rst_n || clear_units) begin
       sum_chain_q <= 4'd0;
       sum_carrier_q <= 1'b0;
@@ -308,7 +386,7 @@ module bsc_solver
   logic [23:0] pending_phase1_q [CHAINS];
   logic [23:0] pending_slope_q [CHAINS];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ramp_clk) begin
     if (chain_fitted || commit_next_chain) begin
       for (int c = 0; c < CHAINS - 1; c++) begin
         pending_phase0_q[c] <= pending_phase0_q[c+1];
@@ -379,7 +457,7 @@ module bsc_solver
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (state_q == RUN) begin
       commit_chain_q <= 3'd0;
       commit_item_q <= 2'd0;
@@ -396,7 +474,7 @@ module bsc_solver
 
   assign bus_req = bus_req_q && !symbol_start;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!rst_n || clear_units) begin
       bus_req_q <= 1'b0;
     end else begin
@@ -426,7 +504,7 @@ module bsc_solver
   logic [READ_LATENCY-1:0] return_valid_q;
   logic [READ_LATENCY-1:0] return_sum_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!rst_n || clear_units) begin
       return_valid_q <= '0;
     end else begin
@@ -446,7 +524,7 @@ module bsc_solver
 
   assign finish = state_q == CLOSE && !symbol_start;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ramp_clk) begin
     if (!rst_n) begin
       pass_done <= 1'b0;
       overrun <= 1'b0;
