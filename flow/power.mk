@@ -261,7 +261,10 @@ power-routed-bad: $(POWER_ROUTED)/$(POWER_SUSTAINED)_power.log
 
 # Each pin below a clock gate must carry the activity that the simulation
 # gives the gate's output, in the routed run and in the estimate
-GATED_CLOCKS = $(PYTHON) flow/power/gated_clocks.py --runs $(POWER_RUNS) --scope $(POWER_SCOPE)
+# The sustained workload carries no pilots, so no pass runs in its window and
+# the solver's gates must stay shut
+GATED_CLOCKS_IDLE := --closed $(POWER_SUSTAINED) 'u_solver.*'
+GATED_CLOCKS = $(PYTHON) flow/power/gated_clocks.py --runs $(POWER_RUNS) --scope $(POWER_SCOPE) $(GATED_CLOCKS_IDLE)
 
 .PHONY: gated-clocks gated-clocks-bad
 
@@ -295,7 +298,80 @@ gated-clocks-bad: $(POWER_ROUTED_REPORTS) $(foreach run,$(POWER_RUNS),$(GATED_CL
 	    > $(GATED_CLOCKS_BAD)/cut.log 2>&1 || status=$$?; cat $(GATED_CLOCKS_BAD)/cut.log; \
 	    if [ $$status -ne 2 ]; then echo "gated-clocks-bad: a list cut short gave exit $$status"; exit 1; fi
 	@grep -F "no end line, so the list is cut off" $(GATED_CLOCKS_BAD)/cut.log
+	@status=0; $(GATED_CLOCKS) --closed $(POWER_VIRUS) 'u_solver.*' --dump '$(POWER_ROUTED)/{run}_gated.txt' \
+	    --saif '$(POWER_GATE)/{run}.saif' > $(GATED_CLOCKS_BAD)/virus_idle.log 2>&1 || status=$$?; \
+	    tail -1 $(GATED_CLOCKS_BAD)/virus_idle.log; \
+	    if [ $$status -ne 1 ]; then echo "gated-clocks-bad: solver gates held shut in the virus gave exit $$status"; exit 1; fi
+	@grep -E "^FAIL $(POWER_VIRUS): u_solver\..*idle for the whole window$$" $(GATED_CLOCKS_BAD)/virus_idle.log | head -1
 	@echo "gated-clocks-bad: the check failed on each bad input as expected"
+
+# ---------------------------------------------------------------------------
+# Power of each unit of the routed power run, and the bound of what gating
+# its clock can save. Another build's run is read with UNIT_POWER_BUILD, and
+# its table then goes to build/power/units_NAME.txt after the build's parent
+# folder.
+
+UNIT_POWER_BUILD := $(BUILD)
+UNIT_POWER_ROUTED = $(UNIT_POWER_BUILD)/power/routed
+UNIT_POWER_TOP_DB = $(UNIT_POWER_BUILD)/$(notdir $(TOP))/final.odb
+UNIT_POWER_CHAIN_DB = $(UNIT_POWER_BUILD)/$(notdir $(CHAIN))/final.odb
+UNIT_POWER_INSTANCES = $(foreach run,$(POWER_RUNS),$(UNIT_POWER_ROUTED)/$(run)_instances.txt)
+UNIT_POWER_NAME = $(notdir $(patsubst %/,%,$(dir $(abspath $(UNIT_POWER_BUILD)))))
+UNIT_POWER_TABLE = $(strip $(if $(filter $(abspath $(BUILD)),$(abspath $(UNIT_POWER_BUILD))),$(POWER_ROUTED)/units.txt,\
+    $(POWER)/units_$(UNIT_POWER_NAME).txt))
+UNIT_POWER_SINKS = $(basename $(UNIT_POWER_TABLE))
+UNIT_POWER_THREADS := 1
+
+UNIT_POWER = $(PYTHON) flow/power/unit_power.py --sustained $(POWER_SUSTAINED) --partitions $(POWER_PARTITIONS)
+
+.PHONY: unit-power unit-power-bad
+
+# The databases and the power run are read as they stand, so nothing is rerun
+unit-power: private THREADS := $(UNIT_POWER_THREADS)
+unit-power:
+	@for file in $(UNIT_POWER_TOP_DB) $(UNIT_POWER_CHAIN_DB) $(UNIT_POWER_INSTANCES); do \
+	    test -f $$file || { echo "unit-power: $$file is missing"; exit 1; }; done
+	mkdir -p $(dir $(UNIT_POWER_TABLE))
+	rm -f $(UNIT_POWER_TABLE) $(UNIT_POWER_SINKS)_top_sinks.txt $(UNIT_POWER_SINKS)_chain_sinks.txt
+	DB=$(UNIT_POWER_TOP_DB) OUT=$(UNIT_POWER_SINKS)_top_sinks.txt $(LAYOUT_RUN) flow/power/clock_sinks.tcl \
+	    > $(UNIT_POWER_SINKS)_top_sinks.log 2>&1
+	@grep -q '^clock sinks written ' $(UNIT_POWER_SINKS)_top_sinks.log || { tail -5 $(UNIT_POWER_SINKS)_top_sinks.log; \
+	    echo "unit-power: no clock sink listing of the top"; exit 1; }
+	DB=$(UNIT_POWER_CHAIN_DB) OUT=$(UNIT_POWER_SINKS)_chain_sinks.txt $(LAYOUT_RUN) flow/power/clock_sinks.tcl \
+	    > $(UNIT_POWER_SINKS)_chain_sinks.log 2>&1
+	@grep -q '^clock sinks written ' $(UNIT_POWER_SINKS)_chain_sinks.log || { \
+	    tail -5 $(UNIT_POWER_SINKS)_chain_sinks.log; echo "unit-power: no clock sink listing of the partition"; exit 1; }
+	$(UNIT_POWER) $(foreach run,$(POWER_RUNS),--window $(run)=$(UNIT_POWER_ROUTED)/$(run)_instances.txt) \
+	    --top-sinks $(UNIT_POWER_SINKS)_top_sinks.txt --chain-sinks $(UNIT_POWER_SINKS)_chain_sinks.txt \
+	    --table $(UNIT_POWER_TABLE)
+
+# The table must stop with exit 2 on an instance list that ends in a cut line,
+# on one cut between lines, so that cells of the listing have no power, and on
+# a listing cut off before its end line. The cases are cut from the inputs of
+# the last table that unit-power completed.
+UNIT_POWER_BAD := $(POWER)/unit_power_bad
+UNIT_POWER_BAD_RUN = $(UNIT_POWER_ROUTED)/$(POWER_SUSTAINED)_instances.txt
+UNIT_POWER_BAD_TABLE = $(UNIT_POWER) --window $(POWER_SUSTAINED)=$(UNIT_POWER_BAD)/$${case}_instances.txt \
+    --top-sinks $(UNIT_POWER_BAD)/$${case}_top_sinks.txt --chain-sinks $(UNIT_POWER_SINKS)_chain_sinks.txt
+
+unit-power-bad:
+	@for file in $(UNIT_POWER_BAD_RUN) $(UNIT_POWER_TABLE) $(UNIT_POWER_SINKS)_top_sinks.txt \
+	    $(UNIT_POWER_SINKS)_chain_sinks.txt; do \
+	    test -f $$file || { echo "unit-power-bad: $$file is missing, run unit-power first"; exit 1; }; done
+	@rm -rf $(UNIT_POWER_BAD); mkdir -p $(UNIT_POWER_BAD)
+	@head -n 1001 $(UNIT_POWER_BAD_RUN) | sed '$$ s/^\(.\{40\}\).*/\1/' > $(UNIT_POWER_BAD)/garbled_instances.txt
+	@ln -s $(abspath $(UNIT_POWER_SINKS))_top_sinks.txt $(UNIT_POWER_BAD)/garbled_top_sinks.txt
+	@head -n 20000 $(UNIT_POWER_BAD_RUN) > $(UNIT_POWER_BAD)/short_instances.txt
+	@ln -s $(abspath $(UNIT_POWER_SINKS))_top_sinks.txt $(UNIT_POWER_BAD)/short_top_sinks.txt
+	@ln -s $(abspath $(UNIT_POWER_BAD_RUN)) $(UNIT_POWER_BAD)/listing_instances.txt
+	@head -n 5000 $(UNIT_POWER_SINKS)_top_sinks.txt > $(UNIT_POWER_BAD)/listing_top_sinks.txt
+	@for case in garbled:unreadable short:'are not in the power run' listing:'no end line'; do \
+	    message=$${case#*:}; case=$${case%%:*}; log=$(UNIT_POWER_BAD)/$$case.log; \
+	    status=0; $(UNIT_POWER_BAD_TABLE) > $$log 2>&1 || status=$$?; cat $$log; \
+	    if [ $$status -ne 2 ]; then echo "unit-power-bad: $$case: expected exit 2, got $$status"; exit 1; fi; \
+	    grep -qF -- "$$message" $$log || { echo "unit-power-bad: $$case: no message '$$message'"; exit 1; }; \
+	done
+	@echo "unit-power-bad: the table failed on each bad input as expected"
 
 # ---------------------------------------------------------------------------
 # Static IR maps of both workloads at both levels

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Gated clock branches of the power runs held to their gates' simulated activity, and a table of the gates."""
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -120,7 +121,7 @@ def read_instances(path):
     return cells
 
 
-def check_run(run, gates, toggles, duration, absolute, relative):
+def check_run(run, gates, toggles, duration, absolute, relative, closed=()):
     """Misses of one run: every pin of a gated branch must carry its gate's simulated activity."""
     misses = []
     rates = {}
@@ -139,6 +140,11 @@ def check_run(run, gates, toggles, duration, absolute, relative):
             continue
         simulated = count / duration * period
         rates[gate] = simulated
+
+        # Units that the workload leaves idle for the whole window
+        if any(fnmatch.fnmatchcase(unit_of(gate), pattern) for pattern in closed) and count > 0:
+            misses.append(f"{run}: {gate}: its output pulses in {simulated / CLOCK_RATE:.5f} of the cycles, "
+                          f"where the unit is idle for the whole window")
         if entry["origin"] in ("clock", "input", "global", "unknown"):
             misses.append(f"{run}: {gate}: the power run takes its output's activity from '{entry['origin']}'")
         for pin, kind, density, origin in [(entry["net"], "gate", entry["density"], entry["origin"])] + entry["pins"]:
@@ -231,6 +237,8 @@ def main():
     parser.add_argument("--scope", required=True, help="the design's instance in the SAIF, with / between levels")
     parser.add_argument("--absolute", type=float, default=0.002, help="allowed difference, transitions a cycle")
     parser.add_argument("--relative", type=float, default=0.01, help="allowed difference, share of the simulated")
+    parser.add_argument("--closed", nargs=2, action="append", default=[], metavar=("RUN", "PATTERN"),
+                        help="gates whose unit matches PATTERN must stay shut for the whole window of RUN")
     parser.add_argument("--table", type=Path)
     parser.add_argument("--json", type=Path)
     args = parser.parse_args()
@@ -245,7 +253,10 @@ def main():
             gates = read_dump(Path(args.dump.format(run=run)))
             wanted = {entry["net"] for entry in gates.values()} | {f"{gate}/GCLK" for gate in gates}
             toggles, duration = read_saif(Path(args.saif.format(run=run)), scope, wanted)
-            run_misses, rates = check_run(run, gates, toggles, duration, args.absolute, args.relative)
+            closed = [pattern for name, pattern in args.closed if name == run]
+            if any(not any(fnmatch.fnmatchcase(unit_of(gate), pattern) for gate in gates) for pattern in closed):
+                raise InputError(f"{run}: no clock gate matches {' '.join(closed)}")
+            run_misses, rates = check_run(run, gates, toggles, duration, args.absolute, args.relative, closed)
             misses += run_misses
             gates_by_run[run] = gates
             rates_by_run[run] = rates
@@ -293,11 +304,16 @@ def main():
         lines.append(f"FAIL {miss}")
     if len(misses) > 40:
         lines.append(f"FAIL and {len(misses) - 40} more")
+    opened = [miss for miss in misses if miss.endswith("idle for the whole window")]
     if misses:
-        lines.append(f"gated clocks: FAIL, {len(misses)} {'pin' if len(misses) == 1 else 'pins'} of gated branches do not hold their gate's simulated activity")
+        pin_misses = len(misses) - len(opened)
+        lines.append(f"gated clocks: FAIL, {pin_misses} {'pin' if pin_misses == 1 else 'pins'} of gated branches do not "
+                     f"hold their gate's simulated activity, {len(opened)} {'gate' if len(opened) == 1 else 'gates'} "
+                     f"open in a window where the unit is idle")
     else:
+        idle = "".join(f", gates of {pattern} shut for the whole of {run}" for run, pattern in args.closed)
         lines.append(f"gated clocks: PASS, every pin of {len(gates_by_run[args.runs[0]])} gated branches "
-                     f"({pins} pins) holds its gate's simulated activity in {', '.join(args.runs)}")
+                     f"({pins} pins) holds its gate's simulated activity in {', '.join(args.runs)}{idle}")
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if args.table:
