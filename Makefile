@@ -249,6 +249,7 @@ CI_TARGETS := ci-chain
 -include flow/eco/chain.mk
 -include flow/eco/top.mk
 -include flow/eco/signoff.mk
+-include flow/mutants.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration: the model's tests, the sign-off command's design,

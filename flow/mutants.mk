@@ -1,0 +1,42 @@
+# Mutants of the solver's clock-gate enables on the RTL testbench
+#
+# These stay out of ci and signoff. Each mutant is built on its own and run
+# through the design's twelve bench runs.
+
+include tools/bench_sim.mk
+
+MUTANTS := $(BUILD)/mutants
+MUTANTS_THREADS := 4
+MUTANTS_TIMEOUT := 120
+MUTANTS_BAD_CASES := tests/cases/bad_mutants
+
+MUTANTS_GATES = $(PYTHON) tests/mutants/solver_gates.py --design designs/bsc.json --source rtl/bsc_solver.sv \
+    --models $(wildcard tb/models/*.sv) --build '$(SIM_BENCH_BUILD)' --run '$(SIM_BENCH_RUN)' \
+    --jobs $(THREADS) --timeout $(MUTANTS_TIMEOUT)
+
+.PHONY: mutants-gates mutants-gates-bad
+
+# Builds take THREADS jobs and the runs go THREADS at a time
+mutants-gates mutants-gates-bad: private THREADS := $(MUTANTS_THREADS)
+mutants-gates mutants-gates-bad: private SIM_BENCH_THREADS = $(THREADS)
+
+mutants-gates:
+	mkdir -p $(MUTANTS)
+	$(SIM_VERSION) > $(MUTANTS)/sim_version.txt
+	time $(MUTANTS_GATES) --out $(MUTANTS)/solver_gates 2>&1 | tee $(MUTANTS)/solver_gates.log
+
+# The script must stop with exit 2 on a mutant whose original text is not in
+# the file, before anything is built, and with exit 1 on a mutant whose
+# outcome is not the one the table expects
+mutants-gates-bad:
+	@rm -rf $(MUTANTS)/bad; mkdir -p $(MUTANTS)/bad
+	@status=0; $(MUTANTS_GATES) --table $(MUTANTS_BAD_CASES)/missing_text.json --out $(MUTANTS)/bad/missing_text \
+	    > $(MUTANTS)/bad/missing_text.log 2>&1 || status=$$?; cat $(MUTANTS)/bad/missing_text.log; \
+	    if [ $$status -ne 2 ]; then echo "mutants-gates-bad: missing text: expected exit 2, got $$status"; exit 1; fi
+	@grep -F "open: the original text occurs 0 times" $(MUTANTS)/bad/missing_text.log > /dev/null
+	@test ! -e $(MUTANTS)/bad/missing_text/reference || { echo "mutants-gates-bad: missing text: a build ran"; exit 1; }
+	@status=0; $(MUTANTS_GATES) --table $(MUTANTS_BAD_CASES)/wrong_outcome.json --out $(MUTANTS)/bad/wrong_outcome \
+	    > $(MUTANTS)/bad/wrong_outcome.log 2>&1 || status=$$?; tail -8 $(MUTANTS)/bad/wrong_outcome.log; \
+	    if [ $$status -ne 1 ]; then echo "mutants-gates-bad: wrong outcome: expected exit 1, got $$status"; exit 1; fi
+	@grep -E "^open +survived .*NOT AS EXPECTED" $(MUTANTS)/bad/wrong_outcome/summary.txt > /dev/null
+	@echo "mutants-gates-bad: the script failed on each bad table as expected"
