@@ -68,7 +68,7 @@ $(POWER)/%.saif: $(POWER)/%.vcd flow/power/activity.py flow/netlist_ports.py $(P
 $(POWER)/%_power.log: $(POWER)/%.saif flow/power/estimate.tcl flow/power/gated_clocks.tcl $(TOP_SDC) $(POWER_NETLISTS)
 	LIBS="$(LIBS_TT)" NETLISTS="$(POWER_NETLISTS)" TOP=$(TOP_NAME) SDC=$(TOP_SDC) SAIF=$< SCOPE=$(POWER_SCOPE) \
 	    PINS=$(POWER)/$*_pins.txt MIN_SHARE=$(POWER_MIN_SHARE) INPUT_ACTIVITY=$(POWER_INPUT_ACTIVITY) \
-	    SRAM_CELL=fakeram_256x64 GATED_CLOCKS=$(POWER)/$*_gated.txt \
+	    SRAM_CELL=fakeram_256x64 GATED_CLOCKS=$(POWER)/$*_gated.txt CLOCK_SLEW=$(TOP_MAX_SLEW) \
 	    sta -no_splash -threads $(POWER_THREADS) -exit flow/power/estimate.tcl 2>&1 \
 	    | grep -v '^Warning 1212' | tee $@
 	@grep -q '^Total ' $@ || { echo "power: no power report for $*"; exit 1; }

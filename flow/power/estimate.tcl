@@ -14,6 +14,14 @@ read_sdc $::env(SDC)
 # because a global value replaces the propagation through the logic and the
 # two workloads would then differ only at the registers.
 set_power_activity -input -activity $::env(INPUT_ACTIVITY) -duty 0.5
+
+# Clock gate outputs at the clock tree's slew
+# The netlist has no clock tree yet, so a gate drives up to 1,170 registers
+# with a slew of over a nanosecond, and the timer then holds the branch well
+# under its simulated toggle rate. The tree will keep these nets at its slew
+# target, so the gates' outputs take that slew here.
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+set_assigned_transition $::env(CLOCK_SLEW) [get_pins -of_objects $gates -filter "direction == output"]
 read_saif -scope $::env(SCOPE) $::env(SAIF)
 
 # Annotation of the state pins, counted by the tool
