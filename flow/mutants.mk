@@ -40,3 +40,38 @@ mutants-gates-bad:
 	    if [ $$status -ne 1 ]; then echo "mutants-gates-bad: wrong outcome: expected exit 1, got $$status"; exit 1; fi
 	@grep -E "^open +survived .*NOT AS EXPECTED" $(MUTANTS)/bad/wrong_outcome/summary.txt > /dev/null
 	@echo "mutants-gates-bad: the script failed on each bad table as expected"
+
+# Mutants that hold the solver's gates open change no function, so the bench
+# cannot see them. Each one's synthesized top goes through the power
+# estimate's sustained window, and the gated-clock check must fail on it:
+# drain_stuck keeps all six gates open after the first pass, and open ties
+# their enable high, so synthesis drops the gates and the check finds none.
+GATES_OPEN := $(MUTANTS)/open_power
+GATES_OPEN_EXIT_drain_stuck := 1
+GATES_OPEN_LINE_drain_stuck := ^gated clocks: FAIL, 0 pins .*, 6 gates open
+GATES_OPEN_EXIT_open := 2
+GATES_OPEN_LINE_open := ^gated clocks: $(POWER_SUSTAINED): no clock gate matches u_solver
+
+.PHONY: gated-clocks-open
+
+gated-clocks-open: gated-clocks-open-drain_stuck gated-clocks-open-open
+
+gated-clocks-open-%: $(CHAIN_VIEWS) $(POWER_CHAIN_NETLIST)
+	rm -rf $(GATES_OPEN)/$*; mkdir -p $(GATES_OPEN)/$*
+	$(MUTANTS_GATES) --apply $* --out $(GATES_OPEN)
+	$(MAKE) --no-print-directory TOP=$(GATES_OPEN)/$*/bsc \
+	    TOP_RTL="$$($(PYTHON) flow/top/rtl_top.py $(TOP_NAME) --rtl $(GATES_OPEN)/$*/rtl --package bsc_pkg.sv \
+	    --block $(CHAIN_TOP) | tr "\n" " ")" $(GATES_OPEN)/$*/bsc/synth/$(TOP_NAME).v
+	$(MAKE) --no-print-directory POWER=$(GATES_OPEN)/$*/power \
+	    POWER_TOP_NETLIST=$(abspath $(GATES_OPEN)/$*/bsc/synth/$(TOP_NAME).v) \
+	    POWER_BENCH="$$(sed 's|^rtl/|$(GATES_OPEN)/$*/rtl/|' tb/bench.f | tr "\n" " ") $(wildcard tb/models/*.sv) \
+	    tests/power/bsc_power_tb.sv" $(GATES_OPEN)/$*/power/$(POWER_SUSTAINED)_power.log
+	@status=0; $(PYTHON) flow/power/gated_clocks.py --runs $(POWER_SUSTAINED) --scope $(POWER_SCOPE) \
+	    $(GATED_CLOCKS_IDLE) --dump '$(GATES_OPEN)/$*/power/{run}_gated.txt' \
+	    --saif '$(GATES_OPEN)/$*/power/{run}.saif' > $(GATES_OPEN)/$*/gated.log 2>&1 || status=$$?; \
+	    grep -E "^FAIL|^gated clocks" $(GATES_OPEN)/$*/gated.log; \
+	    if [ $$status -ne $(GATES_OPEN_EXIT_$*) ]; then \
+	    echo "gated-clocks-open: mutant $* gave exit $$status, not $(GATES_OPEN_EXIT_$*)"; exit 1; fi
+	@grep -qE "$(GATES_OPEN_LINE_$*)" $(GATES_OPEN)/$*/gated.log || \
+	    { echo "gated-clocks-open: mutant $* did not fail as expected"; exit 1; }
+	@echo "gated-clocks-open: the gated-clock check fails on mutant $*"

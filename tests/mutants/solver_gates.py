@@ -200,6 +200,7 @@ def main():
     parser.add_argument("--table", help="JSON list of mutants in place of the built-in table")
     parser.add_argument("--jobs", type=int, default=4, help="runs at a time")
     parser.add_argument("--timeout", type=int, default=120, help="seconds a run may take")
+    parser.add_argument("--apply", metavar="NAME", help="only write the RTL of mutant NAME to OUT/NAME/rtl")
     args = parser.parse_args()
 
     started = time.monotonic()
@@ -216,6 +217,21 @@ def main():
     except (TableError, OSError, KeyError, StopIteration, ValueError) as error:
         print(f"mutants: {error}")
         return 2
+
+    # One mutant's RTL for a flow of its own
+    if args.apply:
+        entry = next((entry for entry in table if entry["name"] == args.apply), None)
+        if entry is None:
+            print(f"mutants: no mutant named {args.apply}")
+            return 2
+        rtl = Path(args.out) / args.apply / "rtl"
+        if rtl.exists():
+            shutil.rmtree(rtl)
+        shutil.copytree(source_path.parent, rtl)
+        mutated = rtl / source_path.name
+        mutated.write_text(mutated.read_text().replace(entry["original"], entry["replacement"], 1))
+        print(f"mutants: {args.apply} written to {rtl}")
+        return 0
 
     runs = {}
     for line in bench["plusargs"]:
