@@ -285,7 +285,7 @@ signoff-top: $(TOP)/final.gds $(CHAIN_ABSTRACT_VIEWS) check-top-sources signoff-
 	time signoff run signoff/bsc.toml --out $(BUILD)/signoff/bsc -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(BUILD)/signoff/bsc.log
 
-signoff: signoff-top signoff-top-eco scan-sim reset-sim power-estimate power-routed gated-clocks ir-maps combined-ir \
+signoff: signoff-top signoff-top-eco scan-sim reset-sim power-estimate power-routed gated-clocks unit-power ir-maps combined-ir \
     ir-maps-eco combined-ir-eco ir-eco-goals flat-timing flat-timing-eco vt-mix layout-report handoff
 
 clean-chain:

@@ -202,7 +202,7 @@ def top_report(window, cells, sinks, solver):
     solver_registers = own["free"].count + own["gated"].count
     total = sum(watts for _, _, watts in cells.values())
     lines = [
-        f"{window}: {solver} before clock gating (mW)",
+        f"{window}: {solver}, and the bound of what gating its free registers can save (mW)",
         f"  registers        {solver_registers:>7} of {registers} top registers "
         f"({100.0 * solver_registers / registers:.1f}%), {own['gated'].count} behind a gate   "
         f"{milliwatts(own['free'].watts + own['gated'].watts):>9}",
