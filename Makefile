@@ -251,6 +251,11 @@ CI_TARGETS := ci-chain
 -include flow/eco/signoff.mk
 -include flow/mutants.mk
 
+# Rewrites the run records' picture of the routed top
+.PHONY: picture-top
+picture-top: pictures-top
+	cp $(TOP)/pictures/final.png doc/pictures/bsc_top_final.png
+
 # ---------------------------------------------------------------------------
 # Continuous integration: the model's tests, the sign-off command's design,
 # bench, coverage and mutant checks on the RTL, the partition flow with its checks and
