@@ -17,7 +17,9 @@ of the IR hot-spot ECO as built, which went beyond the plan in three places
 (M8 straps over the whole top, no spine buffer moved, four partition straps
 tied to one M6 pin only); the cases in H7 did not hold. Row P1 comes from
 a look at the routed power run after release 1.0, whose record said that
-the timer clocks every register whatever its clock gate does. Each
+the timer clocks every register whatever its clock gate does. Row P2 comes
+from the power by unit of release 1.0.1, which found the idle solver clocked
+in every cycle. Each
 fix is now part of the specification (*Bolsena-BSC specification*) or of
 *Bolsena-BSC interface*.
 
@@ -390,4 +392,19 @@ covers the row. *Bolsena-BSC verification plan* describes both.
        1.197.
      - ``make gated-clocks``, ``make gated-clocks-bad`` (run record *Gated
        clocks in the power runs*)
+   * - P2
+     - serious
+     - The solver had no clock gate, so its 4,222 registers were clocked in
+       every cycle of every symbol, with or without a pass. In the sustained
+       window, which holds no pass, they drew 5.98 mW and the clock buffers
+       that serve only them 0.84 mW, out of the top's 16.27 mW, and the
+       virus drew only 1.197 times the sustained power.
+     - Six clock gates on 4,218 of the solver's registers, all open from the
+       start of a pass to 48 cycles after its end (section Clock gating of
+       the specification). The sustained workload fell from 84.39 to 76.18
+       mW and the ratio rose to 1.327. An own check fails where a solver
+       gate opens in the sustained window.
+     - all bench runs; ``make mutants-gates``, ``make gated-clocks``,
+       ``make gated-clocks-open`` (run record *Clock gating of the idle
+       solver*)
 

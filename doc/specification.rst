@@ -388,10 +388,98 @@ script and the layout report measure the spread and fail above 30 ps.
 ``reg_clk`` has a small tree of its own at the west end of the spine, where
 the register file sits.
 
+Clock gating
+------------
+
 Clock gates are ASAP7 ICG cells behind ``bsc_clock_gate``. The gate's test
 enable is ``scan_en``, so every gated register shifts. The gate's enable also
 takes the domain's synchronized reset, so a synchronous reset reaches the
-registers behind a closed gate.
+registers behind a closed gate. A register goes behind a gate where it holds
+its value for long stretches and loads on a condition that is known a cycle
+ahead, and the gate's enable is that load condition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - group
+     - gates
+     - registers
+     - gate open
+   * - partition
+     - pilot subband sums
+     - 128
+     - 5,120
+     - the sum's load, one cycle at the end of its subband in a pilot
+       symbol
+   * - partition
+     - ramp shadow bank
+     - 6
+     - 144
+     - a ramp word write or the copy after a flip
+   * - partition
+     - layer shadow bank
+     - 4
+     - 128
+     - a layer word write (shadow or active) or the copy after a flip
+   * - top
+     - output FIFO entries and head
+     - 14
+     - 970
+     - an entry write, a head load
+   * - top
+     - register file, pending and committed layer weights
+     - 17
+     - 1,024
+     - a host word write, a host commit
+   * - top
+     - status crossing hold
+     - 1
+     - 39
+     - a status capture
+   * - top
+     - solver lanes 0 and 1
+     - 2
+     - 1,476
+     - a pass, as below
+   * - top
+     - solver fit
+     - 1
+     - 850
+     - a pass
+   * - top
+     - solver residual
+     - 1
+     - 532
+     - a pass
+   * - top
+     - solver sequencer
+     - 1
+     - 190
+     - a pass
+   * - top
+     - solver ramps and status
+     - 1
+     - 1,170
+     - a pass
+
+Register counts are those of the synthesized netlists. The solver's six
+gates share one enable, ``clock_open``. It is high in the cycle of a pass's
+start (``symbol_start`` with a pass due), through every cycle of the pass
+from SETUP to CLOSE, which takes in the last shadow ramp write and the arm
+write, and for 48 cycles after the pass ends or is stopped (``drain_q``).
+The 48 cycles let an aborted pass's divider (32 cycles) and CORDIC lanes run
+down and bring ``pass_done`` and ``overrun`` back to 0, as they did with a
+free clock. Only the pass state (``state_q``, ``fit_start_q``) and
+``drain_q``, 10 registers, keep the free clock. The solver has no register
+that loads outside a pass: the threshold, spacing and occupancy are latched
+at the start, and the pending ramps, the committed ramps and the pass counts
+hold between passes because their gate is shut. The solver therefore draws
+no clock power in a symbol without a pass.
+
+The registers the table leaves out run on the free clock. Most of them are
+pipeline stages that load every cycle of a symbol (the partitions' input,
+rotator and layer stages, the combiner, the bus and the input stage).
 
 Crossings
 ---------
@@ -952,14 +1040,23 @@ this one drew the most power.
 
 Clock gates stop the clocks of 5,120 of a partition's 6,534 registers (the
 pilot subband sums, whose gates open for one cycle at the end of their
-subband and not at all in a symbol without pilots) and of the shadow banks,
-the output FIFO, the register file and the status crossing. Both power runs
-count every branch below a gate at the activity that the simulation gives
-the gate's output, and the clock tree above the gates at the clock's rate,
-and ``make gated-clocks`` fails where a pin below a gate departs from its
-gate's activity. In both windows the branches below the gates draw under
-1.5 mW, while the tree above them and the gates draw 17.3 mW whatever the
-workload, so the ratio rests on the data path.
+subband and not at all in a symbol without pilots), of the shadow banks, the
+output FIFO, the register file and the status crossing, and of 4,218 of the
+solver's 4,228 registers (section Clock gating). Both power runs count every
+branch below a gate at the activity that the simulation gives the gate's
+output, and the clock tree above the gates at the clock's rate, and ``make
+gated-clocks`` fails where a pin below a gate departs from its gate's
+activity.
+
+No pass runs in the sustained workload's window, which opens after the pass
+of its first pilot symbol and that pass's commit, so the solver's six gates
+stay shut from its start to its end.
+``make gated-clocks`` also fails if any of them opens in that window. The
+virus window holds a pass throughout, so the solver's gates stay open in it
+and the virus draws what it drew before the solver was gated. Gating the
+idle solver is what lifts the ratio above 1.20. Without it the solver's
+registers and the clock buffers that serve them drew about 8 mW of the
+sustained workload's 84 mW and the ratio stayed under 1.20.
 
 Test and scan
 =============

@@ -261,8 +261,27 @@ the failure.
        workloads, the activity that the simulation gives the gate's output,
        and each gate's clock input toggles at its clock's rate. Lists the
        gates with the registers behind them and their duty.
-     - the routed run with every gated branch set to its clock's rate, and a
-       list cut short
+     - the routed run with every gated branch set to its clock's rate, a
+       list cut short, and the virus window claimed idle
+   * - idle solver gates (``make gated-clocks``, ``make gated-clocks-open``)
+     - No solver gate opens in the sustained window, which holds no pass.
+       The two mutants that hold the gates open, which the bench cannot
+       see, are synthesized and run through the estimate's sustained window,
+       and the check must fail on each.
+     - the mutants themselves
+   * - gate enable mutants (``make mutants-gates``)
+     - Fourteen mutants of the solver's gate enables, each run through the
+       twelve bench runs, must give the outcome that their table expects,
+       killed or surviving with its reason.
+     - a table entry whose text is not in the RTL, and a wrong expected
+       outcome
+   * - power by unit (``make unit-power``)
+     - Splits the routed power run by unit, with each unit's registers
+       with and without a gate, its own logic and clock buffers, and the
+       bound of what gating the solver can save. Measures, judges nothing,
+       and stops on any input it cannot read.
+     - an instance list cut in a line, one cut between lines, and a clock
+       sink list without its end line
    * - IR maps (``make ir-maps``)
      - Static drop maps of both workloads at both levels, on the final
        databases; reported against the levels' shares, not judged.

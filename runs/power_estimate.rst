@@ -5,7 +5,9 @@ We estimated the standard-cell power of the whole block on the synthesized
 netlists, before any work on the grid, for the two testbench runs that the
 specification names in its section "Workloads and power". The virus draws
 1.256 times the standard-cell power of the sustained workload, above the 1.20
-that the specification asks for.
+that the specification asks for. With the solver's clock gated, release 1.1
+estimates 1.294, and the estimate now gives clock gate outputs the clock
+tree's slew (run record *Clock gating of the idle solver*).
 
 What was run
 ------------

@@ -10,7 +10,9 @@ times the standard-cell power of the sustained workload (101.04 against
 9.81 mW of standard-cell power in the virus window, against 7.28 mW in the
 sign-off's own figure, which averages the whole virus run. Measured again
 with every gated clock branch held to its gate's simulated activity, the
-figures stand (run record *Gated clocks in the power runs*). The sections from
+figures stand (run record *Gated clocks in the power runs*). Release 1.1 put
+clock gates on the idle solver and measured 76.18 and 101.07 mW, ratio 1.327
+(run record *Clock gating of the idle solver*). The sections from
 "The first run" on record the first run, whose windows were the first 2,048
 cycles of symbol 4 and gave 1.322.
 
