@@ -987,8 +987,9 @@ net, so the current runs far on M8 and M9. The ECO adds an M8 strap in every
 gap of the M8 grid, 1.4 um wide so that it keeps M8's wide-metal spacing,
 and M7 straps over the spine's hot region where they cut no clock wire, each
 with its via arrays at the grid's cut pitches. The bumps stay where they
-are. Spine leaf buffers do not move, because the clock spread of the whole
-block stood only 0.2 ps under its 30 ps bound.
+are. Spine leaf buffers do not move, because a moved buffer changes the
+clock spread of the whole block, which stood only 0.2 ps under its 30 ps
+bound when the ECO was designed (20.9 ps on the frozen top of release 1.1).
 
 The block's combined drop, the partition's worst plus the top's worst on
 each rail at 1.25 times the power of each workload, must stay within 3%.

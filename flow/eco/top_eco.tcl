@@ -187,15 +187,15 @@ close $report
 puts [format "eco: hot region x %.2f to %.2f um" [microns $hot_left] [microns $hot_right]]
 
 # Clock leaf buffers
-# The leaf buffers at the hot spots stay where they are. The flat spread of
-# clk at the slow corner is 29.8 ps against its 30 ps bound, and a moved
-# buffer changes the wires of its whole group, while the straps alone bring
-# the drop below the goal.
+# The leaf buffers at the hot spots stay where they are. A moved buffer
+# changes the wires of its whole group and so the flat spread of clk, which
+# is held to 30 ps at the slow corner, while the straps alone bring the drop
+# below the goal.
 set handle [open $out/moved_cells.txt w]
 puts $handle "Cells moved by the top IR ECO (um)"
 puts $handle [format "%-44s %-22s %9s %9s %9s %9s" cell master old_x old_y new_x new_y]
-puts $handle "none: the clock leaf buffers at the hot spots keep their places, because the flat clk spread\
-    leaves 0.2 ps to its bound and the new straps alone meet the IR goal"
+puts $handle "none: the clock leaf buffers at the hot spots keep their places, because a moved buffer\
+    changes the flat clk spread and the new straps alone meet the IR goal"
 close $handle
 
 # Via arrays for the new straps
