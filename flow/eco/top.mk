@@ -20,13 +20,13 @@ TOP_ECO_FROZEN_LEF = $(abspath $(CHAIN)/abstract/bsc_chain.lef)
 TOP_ECO_FROZEN_FILES = $(TOP_ECO_FROZEN)/final.odb $(TOP_ECO_FROZEN)/final.spef $(TOP_ECO_FROZEN_LEF)
 
 # Sign-off runs of the frozen levels: the top's instance powers at virus power
-# and the partition's own power. The frozen top's sign-off drops (release run
-# of 49eb597) only scale the estimate in its table.
+# and the partition's own power. The frozen top's sign-off drops only scale
+# the estimate in its table.
 TOP_ECO_SIGNOFF ?= $(BUILD)/signoff
 TOP_ECO_POWER = $(TOP_ECO_SIGNOFF)/bsc/power/instances.tsv
 TOP_ECO_CHAIN_REPORT = $(TOP_ECO_SIGNOFF)/bsc_chain/report.json
+TOP_ECO_TOP_REPORT = $(TOP_ECO_SIGNOFF)/bsc/report.json
 TOP_ECO_SIGNOFF_FILES = $(TOP_ECO_POWER) $(TOP_ECO_CHAIN_REPORT)
-TOP_ECO_IR_FROZEN := 1.522 1.321
 # The maps show the spine, above the partitions' single supply points
 TOP_ECO_MAP_BOTTOM := 169
 TOP_ECO_IR_REDUCTION := 0.2
@@ -91,10 +91,10 @@ $(TOP_ECO)/ir/eco_ir.log: $(TOP_ECO)/final.odb
 	@grep -q '^eco ir: analysis done' $@ || { echo "eco: the IR estimate of the ECO did not finish"; exit 1; }
 
 TOP_ECO_COMPARE = $(PYTHON) flow/eco/top_ir.py compare --before $(TOP_ECO)/ir/frozen --after $(TOP_ECO)/ir/eco \
-    --supply $(IR_SUPPLY) --frozen $(TOP_ECO_IR_FROZEN) --pitch 1.0 --zoom 2 \
+    --supply $(IR_SUPPLY) --frozen-report $(TOP_ECO_TOP_REPORT) --pitch 1.0 --zoom 2 \
     --map-bottom $(TOP_ECO_MAP_BOTTOM)
 
-$(TOP_ECO)/ir.txt: $(TOP_ECO)/ir/eco_ir.log $(TOP_ECO)/ir/frozen_ir.log
+$(TOP_ECO)/ir.txt: $(TOP_ECO)/ir/eco_ir.log $(TOP_ECO)/ir/frozen_ir.log $(TOP_ECO_TOP_REPORT)
 	$(TOP_ECO_COMPARE) --reduction $(TOP_ECO_IR_REDUCTION) --maps $(TOP_ECO)/ir/map --table $@ \
 	    --json $(TOP_ECO)/ir.json
 
@@ -149,4 +149,11 @@ ir-eco-top-bad: $(TOP_ECO)/ir.txt
 	if [ $$status -ne 1 ]; then echo "ir-eco-top-bad: IR: expected exit 1, got $$status"; exit 1; fi
 	@for net in VDD VSS; do grep -q "^FAIL $$net: the estimate falls by" $(TOP_ECO_BAD)/ir.log \
 	    || { echo "ir-eco-top-bad: missing: FAIL $$net"; exit 1; }; done
+	@echo '{"checks": {}}' > $(TOP_ECO_BAD)/report.json; status=0; $(TOP_ECO_COMPARE) \
+	    --frozen-report $(TOP_ECO_BAD)/report.json --reduction $(TOP_ECO_IR_REDUCTION) --maps $(TOP_ECO_BAD)/map \
+	    --table $(TOP_ECO_BAD)/ir.txt --json $(TOP_ECO_BAD)/ir.json > $(TOP_ECO_BAD)/report.log 2>&1 || status=$$?; \
+	    cat $(TOP_ECO_BAD)/report.log; \
+	if [ $$status -eq 0 ]; then echo "ir-eco-top-bad: a sign-off report without IR passed"; exit 1; fi
+	@grep -q "no IR result in the sign-off report" $(TOP_ECO_BAD)/report.log \
+	    || { echo "ir-eco-top-bad: missing: no IR result"; exit 1; }
 	@echo "ir-eco-top-bad: the checks failed as expected"

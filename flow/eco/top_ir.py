@@ -118,11 +118,29 @@ def read_run(prefix, supply):
     return run
 
 
+def frozen_drops(path):
+    """Worst drop of each rail (%) in the frozen database's sign-off report."""
+    try:
+        report = json.loads(path.read_text())
+        checks = report["checks"]
+        items = {item["name"]: item for item in (checks["ir"] if isinstance(checks, dict) else
+                                                  next(c for c in checks if c.get("name") == "ir"))["items"]}
+    except (OSError, ValueError, KeyError, StopIteration, TypeError) as error:
+        fail(f"{path}: no IR result in the sign-off report ({error})")
+    drops = {}
+    for net in NETS:
+        match = re.match(r"\s*([0-9.]+) %", items.get(f"drop/{net}", {}).get("text", ""))
+        if not match:
+            fail(f"{path}: no drop/{net} figure in the sign-off report's IR check")
+        drops[net] = float(match.group(1))
+    return drops
+
+
 def compare(args):
     """Worst drop of each rail before and after, and the estimate's own gain against the goal."""
     before = read_run(args.before, args.supply)
     after = read_run(args.after, args.supply)
-    frozen = dict(zip(NETS, args.frozen))
+    frozen = frozen_drops(args.frozen_report) if args.frozen_report else dict(zip(NETS, args.frozen))
     rows, failures, result = [], [], {}
     for net in NETS:
         worst = {}
@@ -185,8 +203,10 @@ def main():
     make_compare.add_argument("--before", required=True, help="prefix of the frozen database's run")
     make_compare.add_argument("--after", required=True, help="prefix of the ECO database's run")
     make_compare.add_argument("--supply", required=True, type=float)
-    make_compare.add_argument("--frozen", required=True, type=float, nargs=2, metavar=("VDD", "VSS"),
-                              help="sign-off drop of the frozen database (%%)")
+    frozen_source = make_compare.add_mutually_exclusive_group(required=True)
+    frozen_source.add_argument("--frozen", type=float, nargs=2, metavar=("VDD", "VSS"),
+                               help="sign-off drop of the frozen database (%%)")
+    frozen_source.add_argument("--frozen-report", type=Path, help="the frozen database's sign-off report")
     make_compare.add_argument("--reduction", required=True, type=float, help="share the drop must fall by")
     make_compare.add_argument("--pitch", type=float, default=2.0)
     make_compare.add_argument("--zoom", type=int, default=1)
