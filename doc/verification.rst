@@ -272,7 +272,9 @@ the failure.
    * - gate enable mutants (``make mutants-gates``)
      - Fourteen mutants of the solver's gate enables, each run through the
        twelve bench runs, must give the outcome that their table expects,
-       killed or surviving with its reason.
+       killed or surviving with its reason. The mutant that ties a gate's
+       test enable low is laid out and must fail the scan shift simulation
+       (``make scan-sim-mutant``).
      - a table entry whose text is not in the RTL, and a wrong expected
        outcome
    * - power by unit (``make unit-power``)

@@ -75,3 +75,24 @@ gated-clocks-open-%: $(CHAIN_VIEWS) $(POWER_CHAIN_NETLIST)
 	@grep -qE "$(GATES_OPEN_LINE_$*)" $(GATES_OPEN)/$*/gated.log || \
 	    { echo "gated-clocks-open: mutant $* did not fail as expected"; exit 1; }
 	@echo "gated-clocks-open: the gated-clock check fails on mutant $*"
+
+# The mutant that ties lane 0's test enable low is invisible to the bench,
+# which never shifts. Its top is laid out on its own, and the scan shift
+# simulation of its final netlist must fail.
+SCAN_MUTANT := $(MUTANTS)/scan_power
+SCAN_MUTANT_TOP := $(SCAN_MUTANT)/scan_lane0/bsc
+
+.PHONY: scan-sim-mutant
+
+scan-sim-mutant: finish-chain finish-top
+	rm -rf $(SCAN_MUTANT); mkdir -p $(SCAN_MUTANT)
+	$(MUTANTS_GATES) --apply scan_lane0 --out $(SCAN_MUTANT)
+	$(MAKE) --no-print-directory TOP=$(SCAN_MUTANT_TOP) \
+	    TOP_RTL="$$($(PYTHON) flow/top/rtl_top.py $(TOP_NAME) --rtl $(SCAN_MUTANT)/scan_lane0/rtl --package bsc_pkg.sv \
+	    --block $(CHAIN_TOP) | tr "\n" " ")" $(SCAN_MUTANT_TOP)/final.odb > $(SCAN_MUTANT)/layout.log 2>&1
+	@status=0; $(MAKE) --no-print-directory SCAN_TOP_NETLIST=$(SCAN_MUTANT_TOP)/final.v VERIFY=$(SCAN_MUTANT)/verify \
+	    scan-sim-top > $(SCAN_MUTANT)/scan.log 2>&1 || status=$$?; grep -E "^FAIL|^scan shift:" $(SCAN_MUTANT)/scan.log; \
+	    if [ $$status -eq 0 ]; then echo "scan-sim-mutant: the shift passed with lane 0's gate shut"; exit 1; fi
+	@grep -q "^FAIL scan shift chain" $(SCAN_MUTANT)/scan.log || \
+	    { echo "scan-sim-mutant: the shift did not fail on a chain"; exit 1; }
+	@echo "scan-sim-mutant: the scan shift simulation fails on mutant scan_lane0"
