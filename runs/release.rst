@@ -1,6 +1,200 @@
 Release run from a clean checkout
 =================================
 
+Release 1.1
+-----------
+
+``make -k signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit
+dbb6709 beside the locked limits, with an empty ``build/`` and an empty home
+folder, and ended after 137 min 29 s with exit 0: every target passed. The release differs
+from 1.0.1 by the solver's six clock gates (review row P2). The partition's
+RTL is unchanged, and its netlists, DEFs and GDS files equal release 1.0.1's
+(run record *Clock gating of the idle solver*). The top was laid out again
+from synthesis, and the IR hot-spot ECO was applied to it by its own script
+with its frozen table taken from the new top's sign-off. A first start from
+cec3e2e was stopped during the top's sign-off, because the top ECO still
+scaled its estimate by release 1.0's frozen drops and its moved-cells file
+gave release 1.0's clock spread margin as its reason; both were fixed in
+65f2bd1 and dbb6709.
+
+.. list-table:: Sign-off of the four configurations
+   :header-rows: 1
+
+   * - configuration
+     - time
+     - verdict
+   * - ``bsc_chain`` (frozen)
+     - 15 min 47 s
+     - SIGNOFF PASS, 28 passed
+   * - ``bsc`` (frozen)
+     - 32 min 43 s
+     - SIGNOFF PASS, 29 passed
+   * - ``bsc_chain_eco``
+     - 17 min 25 s
+     - SIGNOFF PASS, 29 passed (frozen included)
+   * - ``bsc_eco``
+     - 36 min 38 s
+     - SIGNOFF PASS, 30 passed (frozen and levels included)
+
+Each plain run counts one check fewer than its ``--release`` run below, and
+the same held in release 1.0.1 (28, 29, 29, 30 against 29, 30, 30, 31) and
+in release 1.0. The check is ``record``: with ``--record`` it writes the
+run's figures to ``runs/signoff.csv`` and is not applicable, while
+``--release`` compares the figures with that file and counts it as passed.
+
+.. list-table:: Figures of the frozen and ECO databases
+   :header-rows: 1
+
+   * - figure
+     - ``bsc_chain``
+     - ``bsc_chain_eco``
+     - ``bsc``
+     - ``bsc_eco``
+   * - setup slack at SS
+     - +38.2 ps
+     - +38.3 ps
+     - +18.0 ps
+     - +18.3 ps
+   * - hold slack at FF
+     - +8.1 ps
+     - +8.1 ps
+     - +8.2 ps
+     - +8.2 ps
+   * - IR drop at virus power, VDD
+     - 0.247%
+     - 0.181% (26.8% lower)
+     - 1.369%
+     - 1.051% (23.2% lower)
+   * - IR drop at virus power, VSS
+     - 0.316%
+     - 0.188% (40.4% lower)
+     - 1.269%
+     - 1.012% (20.3% lower)
+   * - power, sign-off's own run
+     - 17.32 mW
+     - 17.32 mW
+     - 153.38 mW
+     - 153.39 mW
+   * - mutants caught, all / control
+     - 29 of 30 / 17 of 20
+     - 29 of 30 / 17 of 20
+     - 28 of 30 / 18 of 20
+     - 28 of 30 / 18 of 20
+   * - coverage, lines / branches
+     - 99.1% / 99.2%
+     - 99.1% / 99.2%
+     - 98.9% / 98.5%
+     - 98.9% / 98.5%
+
+The frozen top's worst drops now sit at the supply pins of partitions 0 and
+5 (1.369% and 1.269%), where release 1.0.1's sat at clock leaf buffers on
+the spine's north edge (1.522% and 1.321%). The sign-off's own virus run
+spans the whole test, in which the solver is idle part of the time, and with
+its clock gated the block draws 153.38 mW there against 156.62 mW. The ECO's
+straps bring both rails more than 20% under the frozen drops, VSS by the
+narrowest margin (20.3%).
+
+Own scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - scan shift and four-state reset simulation, final netlists
+     - PASS at both levels, with the solver's gates transparent in shift
+   * - power estimate, synthesized netlists
+     - 258.88 against 200.10 mW, ratio 1.294, PASS
+   * - routed power, gate-level activity over half-symbol windows
+     - 101.07 against 76.18 mW of standard cells, ratio 1.327, PASS
+   * - gated clocks, routed run and estimate
+     - PASS, every pin of 1,142 gated branches (56,195 and 49,387 pins)
+       holds its gate's simulated activity in both workloads, and the
+       solver's six gates stay shut in the sustained window
+   * - power by unit
+     - written; the solver's own power in the sustained window is 0.11 mW
+   * - IR maps of the frozen databases at virus power
+     - partition 0.31% / 0.44%, top 1.96% / 1.67% (VDD / VSS); the
+       partition's VSS map is over its 0.4% share, reported and not failed
+   * - IR maps of the ECO databases at virus power
+     - partition 0.22% / 0.20%, top 1.33% / 1.21%, every level within its
+       share, drawn with 20.00 mW for the busiest partition and 181.07 mW
+       at the top
+   * - combined IR at 1.25 times power, frozen
+     - virus 2.84% / 2.64%, sustained 1.59% / 2.04%, PASS
+   * - combined IR at 1.25 times power, ECO
+     - virus 1.94% / 1.77%, sustained 1.18% / 1.37%, PASS
+   * - per-rail drop of the ECO against the frozen database
+     - partition 26.8% / 40.4% lower, top 23.2% / 20.3% lower, PASS
+   * - flat timing, frozen
+     - setup +11.3 ps (func, SS), hold +8.4 ps (FF), clk spread 20.9 ps,
+       PASS
+   * - flat timing, ECO
+     - setup +11.2 ps (func, SS), hold +8.3 ps (FF), clk spread 20.8 ps,
+       PASS
+   * - Vt mix
+     - SLVT 11.1% of the partition, 7.8% of the top's own cells, 10.5% of
+       the block's 222,390 cells, PASS
+   * - layout report, frozen levels
+     - PASS; spine's clk spread within 30 ps
+   * - hand-off
+     - 62 files from the ECO databases under ``build/handoff``, the manifest
+       naming dbb6709 with one file changed since (``runs/signoff.csv``,
+       which ``--record`` rewrote and which is committed after the run)
+
+The GDS files of this run have the same SHA-256 as those of the working
+build, which laid out the same files (the top's GDS written by ``make
+gds-top``, the ECO top's by ``make ir-eco-top``). The partition's equal
+release 1.0.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - this run
+     - working build
+   * - ``bsc_chain``
+     - ``d9581ee0f95b``
+     - ``d9581ee0f95b``
+   * - ``bsc``
+     - ``0741009736ea``
+     - ``0741009736ea``
+   * - ``bsc_chain_eco``
+     - ``2df3693cb491``
+     - ``2df3693cb491``
+   * - ``bsc_eco``
+     - ``b32aa75d134c``
+     - ``b32aa75d134c``
+
+``signoff run --release`` then ran on each of the four configurations in the
+same clone, each with its own output folder, each started once the main run
+had recorded that configuration's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - time
+     - verdict
+   * - ``bsc_chain``
+     - 30 min 17 s
+     - SIGNOFF PASS, 29 passed (record included)
+   * - ``bsc``
+     - 67 min 8 s
+     - SIGNOFF PASS, 30 passed (levels and record included)
+   * - ``bsc_chain_eco``
+     - 34 min 40 s
+     - SIGNOFF PASS, 30 passed (frozen and record included)
+   * - ``bsc_eco``
+     - ECO_RELEASE_TIME
+     - ECO_RELEASE_VERDICT
+
+They ran beside the main run, so their times are longer than its own.
+``signoff/pending`` is empty, so nothing of the project stands open beside
+these verdicts. A CI run of 91b8043 from a clean clone with an empty home
+folder passed in 14 min 48 s; the later commits change the ECO's scripts,
+the mutant targets and documents, which CI does not run.
+
 Release 1.0.1
 -------------
 

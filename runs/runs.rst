@@ -312,3 +312,53 @@ records beside this table give the paths, causes and fixes.
      - 0
      - SIGNOFF PASS for all four, figures equal to release 1.0; gated clocks PASS; routed power ratio 1.197 fails; GDS equal between two builds
      - ``release.rst``
+   * - power by unit of release 1.0.1, before the solver's clock gates
+     - whole block
+     - routed power run of release 1.0.1, TT
+     -
+     -
+     -
+     -
+     -
+     - solver 4,222 of 7,697 top registers, bound 6.89 mW of the top's 16.27 mW sustained (11.03 of 22.60 mW virus); partition's ungated registers 2.24 mW each
+     - ``solver_gating.rst``
+   * - solver gate enable mutants, RTL bench
+     - ``bsc``
+     - fourteen mutants, twelve bench runs each
+     -
+     -
+     -
+     -
+     -
+     - 6 killed, 8 survive as expected; 2 held-open mutants fail ``gated-clocks``; 5 misses
+     - ``solver_gating.rst``
+   * - top laid out again with the solver gated
+     - ``bsc``
+     - synthesis to GDS and the IR hot-spot ECO, partition unchanged
+     - +11.3 (final, SS)
+     - 0
+     - +8.4 at FF
+     - 21 before repair
+     - 0
+     - 28,310 cells at synthesis; flat clk spread 20.9 ps frozen
+     - ``solver_gating.rst``
+   * - routed power with the solver gated
+     - whole block
+     - routed netlists of the new top, TT
+     -
+     -
+     -
+     -
+     -
+     - 76.18 mW and 101.07 mW standard-cell power, ratio 1.327; estimate 1.294
+     - ``solver_gating.rst``
+   * - release 1.1, ``make -k signoff`` from a clean checkout of dbb6709
+     - both levels and both ECOs
+     - GDS, ECOs, whole sign-off of four configurations, own scripts
+     - +38.3 partition, +18.3 top; flat +11.2
+     - 0
+     - +8.1 partition, +8.2 top, flat +8.3 at FF
+     - 0
+     - 0
+     - SIGNOFF PASS for all four and every own script; routed power ratio 1.327; GDS equal to the working build's
+     - ``release.rst``

@@ -2,19 +2,19 @@ name,figure,value
 bsc,bench_commit_boundaries,2
 bsc,bench_latency_cycles,13
 bsc,bench_subcarriers_per_kcycle,1000
-bsc,cell_area_um2,5760.46
+bsc,cell_area_um2,5730.07
 bsc,core_area_um2,26100.1
 bsc,die_area_um2,153590
-bsc,excepted_endpoints,10466
+bsc,excepted_endpoints,10514
 bsc,exceptions,8
-bsc,hold_slack_ns,0.007737
+bsc,hold_slack_ns,0.008236
 bsc,max_delays_ns,0.9
 bsc,period_ns,0.9042
-bsc,power_mw,156.617
-bsc,setup_slack_ns,0.018614
-bsc,synth_cells,28233
-bsc,timed_endpoints,32334
-bsc,wire_length_um,444344
+bsc,power_mw,153.383
+bsc,setup_slack_ns,0.017983
+bsc,synth_cells,28310
+bsc,timed_endpoints,32370
+bsc,wire_length_um,452323
 bsc_chain,bench_commit_boundaries,2
 bsc_chain,bench_latency_cycles,13
 bsc_chain,bench_subcarriers_per_kcycle,1000
@@ -48,16 +48,16 @@ bsc_chain_eco,wire_length_um,172409
 bsc_eco,bench_commit_boundaries,2
 bsc_eco,bench_latency_cycles,13
 bsc_eco,bench_subcarriers_per_kcycle,1000
-bsc_eco,cell_area_um2,5760.46
+bsc_eco,cell_area_um2,5730.07
 bsc_eco,core_area_um2,26100.1
 bsc_eco,die_area_um2,153590
-bsc_eco,excepted_endpoints,10466
+bsc_eco,excepted_endpoints,10514
 bsc_eco,exceptions,8
-bsc_eco,hold_slack_ns,0.007685
+bsc_eco,hold_slack_ns,0.008216
 bsc_eco,max_delays_ns,0.9
 bsc_eco,period_ns,0.9042
-bsc_eco,power_mw,156.626
-bsc_eco,setup_slack_ns,0.01957
-bsc_eco,synth_cells,28233
-bsc_eco,timed_endpoints,32334
-bsc_eco,wire_length_um,444402
+bsc_eco,power_mw,153.388
+bsc_eco,setup_slack_ns,0.018328
+bsc_eco,synth_cells,28310
+bsc_eco,timed_endpoints,32370
+bsc_eco,wire_length_um,452386
