@@ -186,14 +186,14 @@ had recorded that configuration's figures:
      - 34 min 40 s
      - SIGNOFF PASS, 30 passed (frozen and record included)
    * - ``bsc_eco``
-     - ECO_RELEASE_TIME
-     - ECO_RELEASE_VERDICT
+     - 53 min 3 s
+     - SIGNOFF PASS, 31 passed (frozen, levels and record included)
 
 They ran beside the main run, so their times are longer than its own.
 ``signoff/pending`` is empty, so nothing of the project stands open beside
 these verdicts. A CI run of 91b8043 from a clean clone with an empty home
-folder passed in 14 min 48 s; the later commits change the ECO's scripts,
-the mutant targets and documents, which CI does not run.
+folder passed in 14 min 48 s, and one of 597a412, which holds every script
+of this release, in 15 min 30 s.
 
 Release 1.0.1
 -------------
