@@ -374,6 +374,7 @@ covers the row. *Bolsena-BSC verification plan* describes both.
        layers' spacing and their via arrays fit; every partition strap
        lands on an M6 pin of its net; the top's M7 straps stay above the
        partitions; the flat spread at SS fell to 27.5 ps.
+     - None needed.
      - Sign-off's frozen, routing and drc checks of both ECO levels;
        ``make flat-timing-eco``
    * - P1
