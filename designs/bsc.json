@@ -24,6 +24,7 @@
     "rtl/bsc_regfile.sv",
     "rtl/bsc_reset_sync.sv",
     "rtl/bsc_residual.sv",
+    "rtl/bsc_revision.sv",
     "rtl/bsc_rotator.sv",
     "rtl/bsc_sine_table.sv",
     "rtl/bsc_solver.sv",

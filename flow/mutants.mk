@@ -11,7 +11,7 @@ MUTANTS_TIMEOUT := 120
 MUTANTS_BAD_CASES := tests/cases/bad_mutants
 
 MUTANTS_GATES = $(PYTHON) tests/mutants/solver_gates.py --design designs/bsc.json --source rtl/bsc_solver.sv \
-    --models $(wildcard tb/models/*.sv) --build '$(SIM_BENCH_BUILD)' --run '$(SIM_BENCH_RUN)' \
+    --models $(RTL_MODELS) --build '$(SIM_BENCH_BUILD)' --run '$(SIM_BENCH_RUN)' \
     --jobs $(THREADS) --timeout $(MUTANTS_TIMEOUT)
 
 .PHONY: mutants-gates mutants-gates-bad
@@ -64,7 +64,7 @@ gated-clocks-open-%: $(CHAIN_VIEWS) $(POWER_CHAIN_NETLIST)
 	    --block $(CHAIN_TOP) | tr "\n" " ")" $(GATES_OPEN)/$*/bsc/synth/$(TOP_NAME).v
 	$(MAKE) --no-print-directory POWER=$(GATES_OPEN)/$*/power \
 	    POWER_TOP_NETLIST=$(abspath $(GATES_OPEN)/$*/bsc/synth/$(TOP_NAME).v) \
-	    POWER_BENCH="$$(sed 's|^rtl/|$(GATES_OPEN)/$*/rtl/|' tb/bench.f | tr "\n" " ") $(wildcard tb/models/*.sv) \
+	    POWER_BENCH="$(patsubst rtl/%,$(GATES_OPEN)/$*/rtl/%,$(BENCH_RTL)) $(BENCH_TB) $(RTL_MODELS) \
 	    tests/power/bsc_power_tb.sv" $(GATES_OPEN)/$*/power/$(POWER_SUSTAINED)_power.log
 	@status=0; $(PYTHON) flow/power/gated_clocks.py --runs $(POWER_SUSTAINED) --scope $(POWER_SCOPE) \
 	    $(GATED_CLOCKS_IDLE) --dump '$(GATES_OPEN)/$*/power/{run}_gated.txt' \

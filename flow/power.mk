@@ -28,7 +28,13 @@ POWER_THREADS := 2
 POWER_CHAIN_NETLIST = $(abspath $(CHAIN_NETLIST))
 POWER_TOP_NETLIST = $(abspath $(TOP_NETLIST))
 POWER_NETLISTS = $(POWER_CHAIN_NETLIST) $(POWER_TOP_NETLIST)
-POWER_BENCH := $(if $(wildcard tb/bench.f),$(shell cat tb/bench.f)) $(wildcard tb/models/*.sv) tests/power/bsc_power_tb.sv
+# The RTL comes from the design's own module tree, since the testbench's file
+# list predates the revision byte's module, and the testbench files from that list
+BENCH_RTL := $(shell $(PYTHON) flow/rtl_files.py bsc --package bsc_pkg.sv)
+BENCH_TB := $(filter-out rtl/%,$(if $(wildcard tb/bench.f),$(shell cat tb/bench.f)))
+# Cell models for the RTL: the testbench's, and the revision byte's tie cells
+RTL_MODELS := $(wildcard tb/models/*.sv) $(wildcard tests/models/*.sv)
+POWER_BENCH := $(BENCH_RTL) $(BENCH_TB) $(RTL_MODELS) tests/power/bsc_power_tb.sv
 
 .PHONY: power-estimate power-estimate-bad
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).vcd $(POWER)/$(run).saif)

@@ -60,7 +60,9 @@ module bsc_regfile
   localparam logic [11:0] ADDR_OVERRUN_COUNT = 12'h00B;
   localparam logic [11:0] ADDR_LAST_PASS = 12'h00C;
 
-  localparam logic [31:0] ID_VALUE = 32'h4253_4301;
+  // ID: 'BSC' and the revision, which tie cells give so a metal revision can change it
+  localparam logic [23:0] ID_BASE = 24'h42_5343;
+  localparam logic [7:0] REVISION = 8'h01;
   localparam logic [31:0] WEIGHT_RESET = 32'h0000_4000;
   localparam int WEIGHTS = 2*CHAINS;
 
@@ -129,6 +131,7 @@ module bsc_regfile
   logic [1:0]  ramp_item;
   logic [31:0] read_value;
   logic [31:0] status_value;
+  logic [7:0]  revision;
   logic        resend_busy;
 
   assign weight_index = reg_addr[3:0];
@@ -149,13 +152,20 @@ module bsc_regfile
   assign pending_index = (engine_q == ENGINE_RESEND) ? step_q[3:0] : weight_index;
   assign pending_word = pending_q[pending_index];
 
+  // Revision byte of the ID register, from tie cells beside the read path
+  bsc_revision #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   always_comb begin
     read_value = '0;
     if (is_weight) begin
       read_value = pending_word;
     end else begin
       case (reg_addr)
-        ADDR_ID:            read_value = ID_VALUE;
+        ADDR_ID:            read_value = {ID_BASE, revision};
         ADDR_STATUS:        read_value = status_value;
         ADDR_CONTROL:       read_value = {29'd0, solver_slow_q, 1'b0, solver_enable_q};
         ADDR_THRESHOLD:     read_value = {16'd0, threshold_q};
