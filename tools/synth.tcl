@@ -37,6 +37,13 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 read_rtl -top $top {*}$boxes {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# Both tie cells of every revision bit stay, and their nets stay signals, so
+# that a metal revision can move a bit from one cell to the other
+set revision_ties [get_cells -hierarchical *u_revision*]
+if {[llength $revision_ties]} {
+    set_dont_touch $revision_ties
+}
+
 synthesize -stages $out_dir/stages
 
 # Reports and netlist
