@@ -60,7 +60,8 @@ CHAIN_LAYOUT_ENV = LIBS="$(LIBS_SS)" LIBS_FAST="$(LIBS_FF)" TOP=$(CHAIN_TOP) SDC
 FLOORPLAN_SCRIPTS := flow/floorplan.py flow/netlist_ports.py flow/chain/settings.toml flow/chain/pin_order.txt \
     flow/chain/floorplan.tcl flow/chain/read_design.tcl flow/chain/scan_swap.tcl flow/chain/pdn.tcl \
     flow/chain/checks.tcl
-PLACE_SCRIPTS := flow/chain/place.tcl flow/chain/read_design.tcl flow/chain/scan_stitch.tcl flow/chain/checks.tcl
+PLACE_SCRIPTS := flow/chain/place.tcl flow/chain/read_design.tcl flow/chain/spares.tcl flow/spares.tcl \
+    flow/chain/scan_stitch.tcl flow/chain/checks.tcl
 CTS_SCRIPTS := flow/chain/cts.tcl flow/chain/scan_restitch.tcl flow/chain/corners.tcl flow/chain/checks.tcl
 GLOBAL_ROUTE_SCRIPTS := flow/chain/global_route.tcl flow/chain/corners.tcl
 ROUTE_SCRIPTS := flow/chain/route.tcl flow/chain/corners.tcl
@@ -291,7 +292,7 @@ signoff-top: $(TOP)/final.gds $(CHAIN_ABSTRACT_VIEWS) check-top-sources signoff-
 	    | tee $(BUILD)/signoff/bsc.log
 
 signoff: signoff-top signoff-top-eco scan-sim reset-sim power-estimate power-routed gated-clocks unit-power ir-maps combined-ir \
-    ir-maps-eco combined-ir-eco ir-eco-goals flat-timing flat-timing-eco vt-mix layout-report handoff
+    ir-maps-eco combined-ir-eco ir-eco-goals flat-timing flat-timing-eco vt-mix layout-report spare-report handoff
 
 clean-chain:
 	rm -rf $(CHAIN)

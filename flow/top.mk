@@ -56,7 +56,7 @@ TOP_PICTURE = QT_QPA_PLATFORM=offscreen CHAIN_LEF=$(CHAIN_ABSTRACT)/bsc_chain.le
 
 TOP_FLOORPLAN_SCRIPTS := flow/top/floorplan.tcl flow/top/grid.tcl flow/pins_top.py flow/top/pin_order.txt \
     flow/bumps.py flow/chain/read_design.tcl flow/chain/checks.tcl flow/chain/scan_swap.tcl flow/top.mk
-TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/scan_stitch.tcl flow/chain/read_design.tcl \
+TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/spares.tcl flow/spares.tcl flow/top/scan_stitch.tcl flow/chain/read_design.tcl \
     flow/chain/checks.tcl flow/top.mk
 TOP_CTS_SCRIPTS := flow/top/cts.tcl flow/chain/scan_restitch.tcl flow/top/corners.tcl flow/chain/checks.tcl flow/top.mk
 TOP_GLOBAL_ROUTE_SCRIPTS := flow/top/global_route.tcl flow/top/corners.tcl flow/top.mk

@@ -16,6 +16,7 @@ set_opt_config -keep_sizing_vt 1
 
 # Global placement
 global_placement -timing_driven -density $plan_density
+source flow/chain/spares.tcl
 source flow/chain/scan_stitch.tcl
 
 # Port buffers, repair and legal placement

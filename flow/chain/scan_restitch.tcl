@@ -208,7 +208,8 @@ set removed_total 0
 while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
-        if {![is_repeater $inst]} {
+        # Spare inverters and buffers have no load either, and are dont-touch
+        if {![is_repeater $inst] || [$inst isDoNotTouch]} {
             continue
         }
         set output [[$inst findITerm Y] getNet]

@@ -14,6 +14,7 @@ set_dont_use $::env(DONT_USE)
 # Global placement
 global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY) \
     -pad_left 1 -pad_right 1
+source flow/top/spares.tcl
 source flow/top/scan_stitch.tcl
 write_db $::env(OUT)/global_place.odb
 
