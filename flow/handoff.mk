@@ -164,12 +164,15 @@ HANDOFF_FILES = \
     $(HANDOFF_TOP)/moved_cells.txt:bsc/eco_moved_cells.txt:ir-eco-top \
     $(foreach view,$(TOP_ABSTRACT_VIEWS),$(view):bsc/$(notdir $(view)):abstract-top) \
     flow/top/pin_order.txt:bsc/pin_order.txt:checkout \
+    $(TOP)/spares.csv:bsc/spares.csv:place-top \
+    $(TOP)/revision.csv:bsc/revision_ties.csv:place-top \
     $(HANDOFF_CHAIN)/final.gds:bsc_chain/bsc_chain.gds:ir-eco-chain \
     $(HANDOFF_CHAIN)/final.v:bsc_chain/bsc_chain.v:ir-eco-chain \
     $(HANDOFF_CHAIN)/final.spef:bsc_chain/bsc_chain.spef:ir-eco-chain \
     $(HANDOFF_CHAIN)/moved_cells.txt:bsc_chain/eco_moved_cells.txt:ir-eco-chain \
     $(foreach view,$(HANDOFF_CHAIN_VIEWS),$(view):bsc_chain/$(notdir $(view)):abstract-chain-eco) \
     flow/chain/pin_order.txt:bsc_chain/pin_order.txt:checkout \
+    $(CHAIN)/spares.csv:bsc_chain/spares.csv:place-chain \
     $(if $(HANDOFF_WITHOUT_SIGNOFF),,$(HANDOFF_SIGNOFF_FILES)) \
     $(foreach sdc,$(HANDOFF_SDC_CHAIN) $(HANDOFF_SDC_TOP),$(sdc):constraints/$(notdir $(sdc)):handoff-sdc) \
     $(HANDOFF_IR)/summary.txt:ir/summary.txt:ir-maps-eco \
@@ -178,7 +181,8 @@ HANDOFF_FILES = \
     $(HANDOFF_POWER)/summary.txt:power/summary.txt:power-routed \
     $(HANDOFF_REPORTS)/flat_timing.txt:reports/flat_timing.txt:flat-timing-eco \
     $(REPORTS)/layout_report.txt:reports/layout_report.txt:layout-report \
-    $(REPORTS)/vt_mix.txt:reports/vt_mix.txt:vt-mix
+    $(REPORTS)/vt_mix.txt:reports/vt_mix.txt:vt-mix \
+    $(REPORTS)/spare_report.txt:reports/spare_report.txt:spare-report
 
 .PHONY: handoff handoff-bad
 

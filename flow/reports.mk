@@ -111,3 +111,39 @@ layout-report-bad:
 	        || { echo "layout-report-bad: missing: $$expected"; exit 1; }; \
 	done; \
 	echo "layout-report-bad: the report failed as expected"
+
+# Spare groups and the revision byte on the final and ECO databases of both
+# levels, against the spare lists of the placement stage. The revision value
+# that the wiring must give is the RTL's.
+SPARE_REPORT = $(PYTHON) flow/spare_report.py --lef $(LEFS)
+SPARE_DISTANCE_CHAIN := 20
+SPARE_DISTANCE_TOP := 25
+SPARE_REVISION = 0x$(shell sed -n "s/.*logic \[7:0\] REVISION = 8'h\([0-9A-Fa-f]*\);.*/\1/p" rtl/bsc_regfile.sv)
+
+.PHONY: spare-report picture-spares
+
+spare-report:
+	mkdir -p $(REPORTS)
+	@status=0; for level in $(CHAIN) $(CHAIN_ECO); do \
+	    echo "== $$level/final.def"; \
+	    $(SPARE_REPORT) --def $$level/final.def --spares $(CHAIN)/spares.csv --groups $(CHAIN)/spare_groups.csv \
+	        --max-distance $(SPARE_DISTANCE_CHAIN) || status=1; \
+	done > $(REPORTS)/spare_report.txt; \
+	for level in $(TOP) $(TOP_ECO); do \
+	    echo "== $$level/final.def"; \
+	    $(SPARE_REPORT) $(CHAIN)/abstract/$(CHAIN_TOP).lef --def $$level/final.def --spares $(TOP)/spares.csv \
+	        --groups $(TOP)/spare_groups.csv --max-distance $(SPARE_DISTANCE_TOP) --revision $(SPARE_REVISION) \
+	        || status=1; \
+	done >> $(REPORTS)/spare_report.txt; \
+	cat $(REPORTS)/spare_report.txt; \
+	if [ $$status -ne 0 ]; then echo "spare-report: failed"; exit 1; fi
+
+# Pictures of both routed ECO levels with their spare groups, and at the top
+# the revision ties, marked
+SPARE_PICTURE = $(PYTHON) flow/spare_picture.py --layer-map $(KIT_DIR)/KLayout/asap7.lyp
+
+picture-spares:
+	$(SPARE_PICTURE) $(CHAIN_ECO)/final.gds --groups $(CHAIN)/spare_groups.csv --pad 1.0 --width 600 \
+	    -o doc/pictures/bsc_chain_spares.png
+	$(SPARE_PICTURE) $(TOP_ECO)/final.gds --groups $(TOP)/spare_groups.csv --revision $(TOP)/revision.csv \
+	    --pad 3.0 --width 2400 -o doc/pictures/bsc_top_spares.png

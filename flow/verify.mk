@@ -63,3 +63,24 @@ reset-sim-bad: $(CHAIN_NETLIST) $(TOP_NETLIST)
 	    --expect "FAIL reset" --expect "sol_rdata is 000000000000000X" 2>&1 | tee $(VERIFY)/reset_chain_bad.log
 	$(RESET_SIM_TOP) --out $(VERIFY)/reset_top_bad --hold-register u_out_fifo.fft_ready_q --expect-fail \
 	    --expect "fft_ready is x" --expect "fft_ready still not 1" 2>&1 | tee $(VERIFY)/reset_top_bad.log
+
+# Spare cells
+# The report must fail on a layout with a missing, a moved and a resized
+# spare, a floating spare input, spare outputs with loads, a corner too far
+# from a complete group and two bad revision bits
+BAD_SPARES := tests/cases/bad_spares
+
+.PHONY: spare-report-bad
+
+spare-report-bad:
+	@mkdir -p $(VERIFY); status=0; $(PYTHON) flow/spare_report.py --def $(BAD_SPARES)/final.def \
+	    --spares $(BAD_SPARES)/spares.csv --groups $(BAD_SPARES)/spare_groups.csv --lef $(LEFS) \
+	    --max-distance 20 --revision 0x01 > $(VERIFY)/spare_report_bad.log || status=$$?; \
+	cat $(VERIFY)/spare_report_bad.log; \
+	if [ $$status -ne 1 ]; then echo "spare-report-bad: expected exit 1, got $$status"; exit 1; fi; \
+	while IFS= read -r line; do \
+	    grep -qF -- "$$line" $(VERIFY)/spare_report_bad.log || { echo "spare-report-bad: missing: $$line"; exit 1; }; \
+	done < $(BAD_SPARES)/expected.txt; \
+	echo "spare-report-bad: the report failed as expected"
+
+CI_TARGETS += spare-report-bad
