@@ -44,6 +44,9 @@
       "rtl/bsc_regfile.sv",
       "rtl/bsc_reset_sync.sv",
       "rtl/bsc_residual.sv",
+      "rtl/bsc_revision.sv",
+      "tests/models/TIEHIx1_ASAP7_75t_L.sv",
+      "tests/models/TIELOx1_ASAP7_75t_L.sv",
       "rtl/bsc_solver.sv",
       "rtl/bsc_status_cdc.sv",
       "rtl/bsc_sync.sv",
