@@ -292,7 +292,8 @@ signoff-top: $(TOP)/final.gds $(CHAIN_ABSTRACT_VIEWS) check-top-sources signoff-
 	    | tee $(BUILD)/signoff/bsc.log
 
 signoff: signoff-top signoff-top-eco scan-sim reset-sim power-estimate power-routed gated-clocks unit-power ir-maps combined-ir \
-    ir-maps-eco combined-ir-eco ir-eco-goals flat-timing flat-timing-eco vt-mix layout-report spare-report handoff
+    ir-maps-eco combined-ir-eco ir-eco-goals flat-timing flat-timing-eco vt-mix layout-report spare-report \
+    spare-report-bad base-compare-bad handoff
 
 clean-chain:
 	rm -rf $(CHAIN)

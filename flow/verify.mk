@@ -84,3 +84,41 @@ spare-report-bad:
 	echo "spare-report-bad: the report failed as expected"
 
 CI_TARGETS += spare-report-bad
+
+# Base layers
+# A metal-only revision must leave every layer below M1 as it was, so two GDS
+# files are compared on those layers (make base-compare A=a.gds B=b.gds, and
+# BASE_TOP=cell where a file has more than one top cell)
+BASE_LAYER_MAP := $(KIT_DIR)/KLayout/asap7.lyp
+BASE_COMPARE = $(PYTHON) flow/base_compare.py --threads $(THREADS) $(if $(BASE_TOP),--top $(BASE_TOP))
+BASE_BAD_CASES := tests/cases/bad_base
+BASE_BAD := $(BUILD)/base_bad
+
+.PHONY: base-compare base-compare-bad
+
+base-compare:
+	@if [ -z "$(A)" ] || [ -z "$(B)" ]; then \
+	    echo "base-compare: give both files, as in make base-compare A=a.gds B=b.gds"; exit 1; fi
+	$(BASE_COMPARE) --layer-map $(BASE_LAYER_MAP) $(A) $(B)
+
+# The comparison must fail on the partition's GDS with one cell moved, and on
+# a layer map that lacks a base layer. The final GDS is only read here, never
+# rebuilt, so CHAIN can point at another build.
+base-compare-bad:
+	@test -f $(CHAIN)/final.gds || { echo "base-compare-bad: $(CHAIN)/final.gds is missing"; exit 1; }
+	@mkdir -p $(BASE_BAD)
+	$(PYTHON) $(BASE_BAD_CASES)/move_cell.py $(CHAIN)/final.gds -o $(BASE_BAD)/moved_cell.gds
+	$(PYTHON) $(BASE_BAD_CASES)/drop_layer.py $(BASE_LAYER_MAP) --layer "Gate drawing" -o $(BASE_BAD)/layer_map.lyp
+	@status=0; $(BASE_COMPARE) --layer-map $(BASE_LAYER_MAP) $(CHAIN)/final.gds $(BASE_BAD)/moved_cell.gds \
+	    > $(BASE_BAD)/moved_cell.log || status=$$?; \
+	cat $(BASE_BAD)/moved_cell.log; \
+	if [ $$status -ne 1 ]; then echo "base-compare-bad: moved cell: expected exit 1, got $$status"; exit 1; fi
+	@status=0; $(BASE_COMPARE) --layer-map $(BASE_BAD)/layer_map.lyp $(CHAIN)/final.gds $(CHAIN)/final.gds \
+	    > $(BASE_BAD)/layer_map.log || status=$$?; \
+	cat $(BASE_BAD)/layer_map.log; \
+	if [ $$status -ne 1 ]; then echo "base-compare-bad: layer map: expected exit 1, got $$status"; exit 1; fi
+	@while IFS= read -r line; do \
+	    log=$(BASE_BAD)/$${line%%: *}.log; \
+	    grep -qF -- "$${line#*: }" $$log || { echo "base-compare-bad: missing in $$log: $${line#*: }"; exit 1; }; \
+	done < $(BASE_BAD_CASES)/expected.txt; \
+	echo "base-compare-bad: the comparison failed as expected"
