@@ -409,3 +409,33 @@ covers the row. *Bolsena-BSC verification plan* describes both.
        ``make gated-clocks-open`` (run record *Clock gating of the idle
        solver*)
 
+   * - P3
+     - serious
+     - Neither level had a spare cell. A logic fault found after the base
+       layers are made, such as a missing term in the register file's
+       commit decode, could only be fixed with a new base-layer mask set for
+       the partition, the top or both.
+     - Groups of 16 spare cells on a grid over both levels' rows, denser in
+       the partition's datapath and over the top's solver and register
+       file: gates in two drives, an AOI, an OAI, an AO22 as mux, an XOR and
+       two scan flops on the level's clock, inputs on the group's tie cell
+       and outputs open, fixed after global placement and held by
+       dont-touch (section Spare cells and metal ECOs of the
+       specification).
+     - ``make spare-report`` on the final and ECO databases of both levels,
+       ``make spare-report-bad``; ``make base-compare``,
+       ``make base-compare-bad``; scan shift simulation through the chains
+       that hold the spare flops
+   * - P4
+     - serious
+     - The ID register's revision byte (ID[7:0] = 0x01) was a synthesized
+       constant folded into the read logic. After a metal revision software
+       would read 0x42534301 as before and could not tell the revised
+       silicon from the base one.
+     - Each bit of ID[7:0] comes from its own pair of tie cells placed side
+       by side beside the register file's read path, with the bit's net on
+       the cell that gives its value, so any revision value is set by metal
+       and vias alone. The reset value stays 0x42534301.
+     - bench runs that read the ID; ``make spare-report`` (revision wiring
+       and value of both top databases); equivalence of the top's netlists
+       with the RTL

@@ -243,7 +243,8 @@ register file is their master copy and returns what software wrote.
      - ID
      - RO
      - 0x42534301
-     - block identifier
+     - [31:8] block identifier 0x425343 ("BSC"), [7:0] revision (0x01 for
+       the base layers, set by metal in a metal revision)
    * - 0x001
      - STATUS
      - RO, W1C

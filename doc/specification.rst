@@ -996,6 +996,142 @@ each rail at 1.25 times the power of each workload, must stay within 3%.
 ``make combined-ir-eco`` computes it from the ECO levels' sign-off figures
 and IR maps.
 
+Spare cells and metal ECOs
+==========================
+
+A fault found after the base layers are made must be fixable in metal alone,
+so both levels carry groups of spare cells, and the ID register's revision
+byte can be changed by metal. A metal-only fix reconnects spares with new
+wires and vias from M1 up, and the base layers (everything below M1) stay as
+they are. ``make base-compare A B`` compares the base layers of two GDS files
+and fails on any difference.
+
+Every group holds the same 16 cells in two abutted rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - use in a fix
+   * - ``SDFHx1`` scan flop
+     - 2
+     - a register, or a retiming stage
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any two-input gate, or an inverter with one input tied high
+   * - ``INVx2``, ``INVx4``
+     - 1 each
+     - inversion, a small driver
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - a repeater or a hold delay
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - an and-or term in one stage
+   * - ``AO22x1``
+     - 1
+     - a two-input mux with the group's inverter on the select, since the kit
+       has no mux cell
+   * - ``XOR2x1``
+     - 1
+     - a compare or parity bit, or a programmable inversion
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the group's constant 0 and a spare constant 1
+
+All are LVT, like the level's registers and most of its logic, so a fix uses
+no SLVT share and spares leak little. A group covers 4.0 x 0.54 um, and its
+cells 2.03 um2.
+Every input of the gates and both flops' D inputs are joined to the group's
+tie-low cell, which is shared by the group, and never to a supply rail, so a
+fix cuts a wire instead of a rail connection. Gate outputs and the tie-high
+output are left open.
+
+The flops take the level's clock on their clock pins, from a leaf of the
+clock tree, so a fix that uses one needs only its D and QN wires and sees the
+same latency as its neighbours. At the top a group over the register file
+takes ``reg_clk`` and the rest take ``clk``. Their scan enable is ``scan_en``
+and they are stitched into the chains of their clock like every other scan
+flop, with D tied low, so each spare flop is shifted and observed by scan and
+meets the rule that every flop except the synchronizer stages is on a chain.
+The kit's scan flops have no reset pin. A fix that needs a reset gates D
+with the domain's synchronized reset through a spare NAND or NOR, as the
+level's own registers do.
+
+Groups stand on a regular grid over each level's standard-cell rows, denser
+where fixes are likeliest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - region
+     - grid
+     - groups
+   * - partition
+     - north of the SRAMs (rotator, layer multipliers, ports)
+     - 6 x 5, pitch about 13.2 x 15.4 um
+     - 30
+   * - partition
+     - between the SRAM columns (pilot path, SRAM control)
+     - 2 x 4, pitch about 21 x 21.5 um
+     - 8
+   * - top
+     - spine over the solver and the register file
+     - two rows, 18 um column pitch
+     - 22
+   * - top
+     - rest of the spine
+     - two rows, 36 um column pitch
+     - 34
+
+No group goes beside an SRAM (its rows are cut round the SRAMs and their
+halo) or into the top's channels, which have no rows. The top's dense span
+runs over the middle 90% of the solver's and the register file's registers,
+found after global placement, so it follows the placer. The planned distance
+from any point of the rows to the nearest complete group is at most 20 um in
+the partition and 25 um at the top, from half a column pitch plus half a row
+pitch less half a group. A wire of that length on M2 to M4 adds a few
+picoseconds, so a fix in a path with some slack needs no new repeater.
+
+The spares take 1.7% of the partition's standard-cell area and 1.9% of
+the top's. We aimed for 1 to 3%: enough for a fix of a few dozen gates in any
+one region, while the partition's rows stay at their 53% starting
+utilization and the top's spine keeps its margin for the tree and repair.
+
+Spares are created after global placement, so the placer has already spread
+the logic and the groups fall on free sites nearest their grid points, and
+are fixed (FIRM) there. Detailed placement, repair, the clock tree and the IR
+ECOs' placement steps then work round them. The gates and tie cells are
+dont-touch, as are the tie nets, so repair neither sizes, buffers nor removes
+them, and the scan restitch after the clock tree leaves them alone when it
+takes unloaded repeaters off the old links. The flops are not dont-touch,
+because the tree builder must connect their clock pins and stops on a
+dont-touch sink. Fixed, they cannot move. The restitch orders every chain
+anew along the tree, spare flops included, so only their SI and QN links
+change. ``make spare-report`` reads each level's final and ECO databases and
+fails on a spare that is missing, moved or resized, an input that floats or
+is not on a tie cell, a gate output that drives anything, a spare flop whose
+output reaches anything but a scan input, or a distance over the plan.
+
+The spare list of each level (instance, cell, place) is part of the
+hand-off.
+
+Revision byte
+-------------
+
+ID[7:0] is the revision, 0x01 for the base layers, so the ID reads
+0x42534301. Each of the eight bits has its own tie-high and tie-low cell
+(module ``bsc_revision``), placed side by side where the placer put them
+beside the register file's read path, and fixed. The bit's net runs to the
+cell that gives its value and the other cell's output is open. A metal
+revision moves a bit's net from one cell's output to the other's, which
+changes M1 and the vias above it only. Synthesis keeps both cells of every
+bit and their nets as signals, so no constant is folded into the read
+logic, and layout holds them dont-touch. ``make spare-report`` checks each
+bit's wiring and the value that it gives against the RTL's.
+
 Workloads and power
 ===================
 
