@@ -104,6 +104,15 @@ checksums for them, and the manifest shows whether a rebuilt layout matches.
    * - ``bsc/eco_moved_cells.txt``, ``bsc_chain/eco_moved_cells.txt``
      - Every cell that the IR hot-spot ECO moved, with its old and new
        place.
+   * - ``bsc/spares.csv``, ``bsc_chain/spares.csv``
+     - Every spare cell of each level, with its group, cell, place and
+       orientation, for a metal-only fix.
+   * - ``bsc/revision_ties.csv``
+     - Place of the tie-cell pair of each revision bit of the ID register,
+       and which cell drives the bit now.
+   * - ``reports/spare_report.txt``
+     - The spare report of both levels' final and ECO databases: counts,
+       groups, largest distance to a group and the revision byte's wiring.
    * - ``constraints/bsc_func.sdc``, ``bsc_shift.sdc``
      - The ``func`` and ``shift`` modes of the top, described under
        Hand-off constraints.
@@ -302,6 +311,17 @@ pin on the west edge, shifted at 100 MHz on both clocks with ``scan_en`` and
 tied to 0 and ``scan_in`` to any fixed value. ``scan_mode`` holds the SRAMs
 disabled, so the SRAMs are not covered by scan, and the block has no memory
 self-test.
+
+Metal-only revisions
+====================
+
+Both levels carry groups of spare cells for a fix in metal alone, and the ID
+register's revision byte (ID[7:0]) is set by which tie cell each bit's net
+reaches. A metal revision must leave every layer below M1 as it was. ``make
+base-compare A=old.gds B=new.gds`` compares those layers of two GDS files and
+fails on any difference, so the chip can check a revised block against the
+base one before it replaces it. Software tells the revisions apart by
+ID[7:0], which is 0x01 for the base layers.
 
 Instantiation
 =============

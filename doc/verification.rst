@@ -334,6 +334,25 @@ the failure.
      - a VSS drop only 10% lower and an unreadable item
        (``make ir-eco-goals-bad``)
 
+   * - spare report (``make spare-report``)
+     - On the final and ECO databases of both levels, every spare of the
+       placement stage's list is there, at its place, in its cell, with every
+       gate input and flop D on a tie cell, no load on a gate output, each
+       spare flop's output reaching only scan inputs, and no point of the
+       rows farther from a complete group than planned (20 um in the
+       partition, 25 um at the top). At the top each revision bit has both
+       tie cells side by side and the wiring gives the RTL's revision value.
+     - a small layout with a spare missing, one moved, one resized, a
+       floating input, a gate output with a load, a tie net that reaches
+       logic, a corner 27 um from a group and two bad revision bits
+       (``make spare-report-bad``)
+   * - base-layer compare (``make base-compare A=... B=...``)
+     - The 13 layers below M1 of two GDS files are equal; fails on any
+       difference, a layer that the kit's layer map lacks, and a layer with
+       no shape in either file.
+     - the partition's GDS with one cell moved, and a layer map without the
+       gate layer (``make base-compare-bad``)
+
 The constraints set no slew limit on clock paths, so the layout report
 gives the worst clock-pin slew at each corner for information. If a limit is
 added, the report fails until it also checks every clock pin against it.
@@ -352,7 +371,7 @@ Every landing runs, in about 20 minutes:
 - the equivalence proof of that netlist against the RTL
 - the sign-off command's early checks on each level's placed design or
   synthesized netlist
-- the partition's floorplan and scan check
+- the partition's floorplan and scan check, and the spare report's bad case
 
 ``make signoff`` rebuilds every level from a clean checkout to GDS and runs
 the sign-off command and our own scripts. It runs outside CI. The design is
