@@ -16,14 +16,17 @@ CHAIN_ECO_POWERS ?= $(BUILD)/signoff/bsc_chain/power/instances.tsv
 
 # Pins within half the worst drop of their rail count as hot. A strap may cut
 # one leaf clock net (cost 1) but no net higher in the tree, and it keeps
-# 0.2 um from clock wires where it can. A leaf buffer moves at most 0.54 um
+# 0.2 um from clock wires where it can; it may not run within 0.2 um of a net
+# higher in the tree, whose groups a strap beside it made 1.4 ps later. Where
+# no strap can go at a rail end, the rail is carried up to 1 um on M2 to a
+# strap of its net in the SRAM's halo. A leaf buffer moves at most 0.54 um
 # (ten sites), and every group on its input net must stay within 0.1 ps of its
 # latency on estimated wires. Routed and extracted, moves of 1 to 2.6 um
 # shifted groups about three times what the estimate showed, and the bound on
 # extracted wires is 0.3 ps, because hold has about 8 ps at the fast corner and
 # the flat clock spread is 0.2 ps under its bound.
 CHAIN_ECO_SETTINGS := HOT_SHARE=0.5 LATENCY_LIMIT=0.1 MAX_MOVE=0.54 NEAR_STRAP=1.0 CUT_MARGIN=0.05 \
-    NEAR_MARGIN=0.2 CUT_COST_LIMIT=1
+    NEAR_MARGIN=0.2 CUT_COST_LIMIT=1 NEAR_COST_LIMIT=99 BRIDGE_REACH=1.0
 CHAIN_ECO_LATENCY_LIMIT := 0.3
 CHAIN_ECO_SPREAD_MARGIN := 0.2
 

@@ -40,6 +40,7 @@ foreach net {VDD VSS} {
             set layer [[$box getTechLayer] getName]
             if {$layer eq "M2" && [$box getWireShapeType] eq "FOLLOWPIN"} {
                 lappend rails($net) [list [$box yCenter] [$box xMin] [$box xMax]]
+                set rail_half [expr {[$box getDY] / 2}]
             } elseif {$layer eq "M5" && [$box getWireShapeType] eq "STRIPE"} {
                 lappend straps($net) [list [$box xCenter] [$box yMin] [$box yMax]]
             }
@@ -377,6 +378,67 @@ foreach name [clock_tree_nets] {
     lappend clock_nets [list $net $weight]
 }
 
+# Rail-end bridges
+# Beside an SRAM a rail stops at the row's end, and a strap of its net may
+# run through the SRAM's halo just past it. Where no strap can go at a hot
+# rail end, the rail is carried on M2 to that strap and joined to it with the
+# grid's via stack, if that cuts no clock net above the leaves.
+set bridge_reach [dbu $::env(BRIDGE_REACH)]
+set added_bridges {}
+proc rail_bridge {net y rail span obstacles} {
+    lassign $rail - left right
+    lassign $span - - low_end high_end
+    foreach strap $::straps($net) {
+        lassign $strap strap_x bottom top
+        if {$bottom > $y || $top < $y} {
+            continue
+        }
+        if {$high_end eq "rail" && $strap_x > $right && $strap_x - $right <= $::bridge_reach} {
+            set from $right
+            set to [expr {$strap_x + $::via_half}]
+        } elseif {$low_end eq "rail" && $strap_x < $left && $left - $strap_x <= $::bridge_reach} {
+            set from [expr {$strap_x - $::via_half}]
+            set to $left
+        } else {
+            continue
+        }
+        set footprint [list [list M2 $from [expr {$y - $::rail_half}] $to [expr {$y + $::rail_half}]]]
+        lappend footprint {*}[stack_footprint $strap_x $y]
+        set cost [cut_cost $footprint $obstacles]
+        if {$cost <= $::env(CUT_COST_LIMIT)} {
+            return [list $strap_x $from $to $footprint $cost]
+        }
+    }
+    return {}
+}
+
+proc add_bridge {net y rail bridge} {
+    lassign $bridge strap_x from to footprint cost
+    set swire [odb::dbSWire_create [$::block findNet $net] ROUTED]
+    odb::dbSBox_create $swire [$::tech findLayer M2] $from [expr {$y - $::rail_half}] $to [expr {$y + $::rail_half}] \
+        FOLLOWPIN
+    foreach via $::stack_vias {
+        odb::dbSBox_create $swire $via $strap_x $y STRIPE
+    }
+    lassign $::stack_fill fill_left fill_bottom fill_right fill_top
+    odb::dbSBox_create $swire [$::tech findLayer M3] [expr {$strap_x + $fill_left}] [expr {$y + $fill_bottom}] \
+        [expr {$strap_x + $fill_right}] [expr {$y + $fill_top}] DRCFILL
+    set margin [dbu 1.0]
+    lappend ::footprints [list [expr {$from - $margin}] [expr {$y - $margin}] [expr {$to + $margin}] \
+        [expr {$y + $margin}] $footprint]
+    set index 0
+    foreach entry $::rails($net) {
+        lassign $entry rail_y left right
+        if {$rail_y == $y && $left <= $to && $right >= $from} {
+            lset ::rails($net) $index [list $y [expr {min($left, $from)}] [expr {max($right, $to)}]]
+        }
+        incr index
+    }
+    lappend ::added_bridges [list $net $y $from $to $strap_x $cost]
+    puts "eco: $net rail at y [um $y] carried on M2 from [um $from] to [um $to] um, to the strap at x [um $strap_x],\
+        clock costs $cost cut"
+}
+
 set track_step [dbu 0.048]
 set near_strap [dbu $::env(NEAR_STRAP)]
 foreach key $hot_keys {
@@ -449,12 +511,32 @@ foreach key $hot_keys {
             break
         }
     }
+    if {$chosen eq "" || $best > $::env(CUT_COST_LIMIT) || $best_near > $::env(NEAR_COST_LIMIT)} {
+        set bridge [rail_bridge $net $y $rail [span_of $net $rail $hot_x] $obstacles]
+        if {$bridge ne ""} {
+            add_bridge $net $y $rail $bridge
+            continue
+        }
+    }
     if {$chosen eq ""} {
         puts "eco: no room for a $net strap in the span of [um $hot_x] [um $y]"
         continue
     }
+    if {$best <= $::env(CUT_COST_LIMIT) && $best_near > $::env(NEAR_COST_LIMIT)} {
+        puts "eco: every $net strap in the span of [um $hot_x] [um $y] runs beside clock nets of cost $best_near, no strap"
+        continue
+    }
     if {$best > $::env(CUT_COST_LIMIT)} {
-        puts "eco: every $net strap in the span of [um $hot_x] [um $y] cuts clock nets of cost $best, no strap"
+        lassign $chosen_span bottom top pin_ys kind
+        set footprint [concat [strap_footprint $chosen $bottom $top $pin_ys] [stack_footprint $chosen $y]]
+        set cut {}
+        foreach obstacle $obstacles {
+            if {[collides $footprint [list [lrange $obstacle 0 4]]]} {
+                lappend cut "[lindex $obstacle 5] on [lindex $obstacle 0]"
+            }
+        }
+        puts "eco: every $net strap in the span of [um $hot_x] [um $y] cuts clock nets of cost $best, no strap;\
+            the cheapest, at x [um $chosen] ($kind), cuts [join [lsort -unique $cut] {, }]"
         continue
     }
     lassign $chosen_span bottom top pin_ys kind
@@ -754,6 +836,11 @@ puts $report [format "# %-4s %9s %9s %9s %6s %8s %8s  %s" net x_um bottom_um top
 foreach strap $added_straps {
     lassign $strap net x bottom top stacks cost near kind
     puts $report [format "%-6s %9s %9s %9s %6d %8d %8d  %s" $net [um $x] [um $bottom] [um $top] $stacks $cost $near $kind]
+}
+foreach bridge $added_bridges {
+    lassign $bridge net y from to strap_x cost
+    puts $report [format "# %-4s rail at y %s um carried on M2 from %s to %s um, to the strap at x %s um, cut cost %d" \
+        $net [um $y] [um $from] [um $to] [um $strap_x] $cost]
 }
 puts $report "# nets cut and routed again: [join $touched { }]"
 puts $report "# nets of moved cells: [join $moved_nets { }]"
