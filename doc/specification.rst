@@ -979,7 +979,11 @@ feed from the top. Clock leaf buffers that share a hot span move into free
 sites nearby, by at most ten sites, with every other instance fixed and
 every net whose pins moved routed again. A strap keeps clear of clock nets
 above the leaves, since a clock gate's net routed anew shifted its groups by
-up to 5.5 ps.
+up to 5.5 ps, and it does not run within 0.2 um of one either, since the
+added load made a branch's groups 1.4 ps later. Where no strap can go at a
+rail end beside an SRAM, the rail is carried on M2 for up to 1 um into the
+SRAM's halo, to the grid's strap of its net there, and joined to it with the
+grid's via stack.
 
 At the top the worst drops sit on the spine's north edge, 15 to 30 um above
 the last row of bumps and up to 60 um along the edge from a bump of the same
