@@ -62,7 +62,8 @@ FLOORPLAN_SCRIPTS := flow/floorplan.py flow/netlist_ports.py flow/chain/settings
     flow/chain/checks.tcl
 PLACE_SCRIPTS := flow/chain/place.tcl flow/chain/read_design.tcl flow/chain/spares.tcl flow/spares.tcl \
     flow/chain/scan_stitch.tcl flow/chain/checks.tcl
-CTS_SCRIPTS := flow/chain/cts.tcl flow/chain/scan_restitch.tcl flow/chain/corners.tcl flow/chain/checks.tcl
+CTS_SCRIPTS := flow/chain/cts.tcl flow/spare_clocks.tcl flow/chain/scan_restitch.tcl flow/chain/corners.tcl \
+    flow/chain/checks.tcl
 GLOBAL_ROUTE_SCRIPTS := flow/chain/global_route.tcl flow/chain/corners.tcl
 ROUTE_SCRIPTS := flow/chain/route.tcl flow/chain/corners.tcl
 FINISH_SCRIPTS := flow/chain/finish.tcl flow/chain/corners.tcl flow/chain/checks.tcl flow/chain/gds.py

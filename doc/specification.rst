@@ -1054,7 +1054,10 @@ output are left open.
 
 The flops take the level's clock on their clock pins, from a leaf of the
 clock tree, so a fix that uses one needs only its D and QN wires and sees the
-same latency as its neighbours. At the top a group over the register file
+same latency as its neighbours. Their clock pins are taken off while the
+tree is built and then joined to the nearest free-running leaf net of their
+clock. Left on the clock, a lone spare flop got a short branch of its own
+and became the earliest register of its level, 4 to 6 ps before the rest. At the top a group over the register file
 takes ``reg_clk`` and the rest take ``clk``. Their scan enable is ``scan_en``
 and they are stitched into the chains of their clock like every other scan
 flop, with D tied low, so each spare flop is shifted and observed by scan and

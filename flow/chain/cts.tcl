@@ -21,7 +21,10 @@ set_wire_rc -clock -layer M5
 # The skew bound keeps the builder from spending skew on timing. The slew aim
 # holds at the slow corner, which keeps the typical one well under its 60 ps.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+source flow/spare_clocks.tcl
+set spare_pairs [spare_clocks_off [ord::get_db_block]]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers -max_skew 20 -max_slew 60
+spare_clocks_on [ord::get_db_block] $spare_pairs
 
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
