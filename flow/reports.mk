@@ -26,9 +26,10 @@ flat-timing:
 	    --top-spef $(REPORT_TOP)/final.spef --chain-spef $(REPORT_CHAIN)/final.spef \
 	    --out $(REPORTS)/flat --table $(REPORTS)/flat_timing.txt
 
-# The same run must fail on a top netlist that lost a partition, and on a
+# The same run must fail on a top netlist that lost a partition, on a
 # setup uncertainty that no path meets together with a pin that does not exist
-# and a 50 ps wire to one register's clock pin
+# and a 50 ps wire to one register's clock pin, and on a partition SPEF that
+# lost one net in twenty
 FLAT_BAD := $(REPORTS)/bad
 
 flat-timing-bad: private THREADS := $(REPORT_THREADS)
@@ -40,13 +41,16 @@ flat-timing-bad:
 	    'set sink [lindex [get_pins -filter "name == CLK" [all_registers -clock clk -edge_triggered -clock_pins]] 0]' \
 	    'set_assigned_delay -net -max -from [get_pins -of_objects [get_nets -of_objects $$sink] -filter "direction == output"] -to $$sink 50' \
 	    > $(FLAT_BAD)/violating.sdc
+	awk '/^\*D_NET/ { count++; skip = (count % 20 == 0) } !skip { print } /^\*END/ { skip = 0 }' \
+	    $(REPORT_CHAIN)/final.spef > $(FLAT_BAD)/chain_cut.spef
 	status=0; $(FLAT_TIMING) --top-netlist $(FLAT_BAD)/bsc_no_chain5.v --chain-netlist $(REPORT_CHAIN)/final.v \
-	    --top-spef $(REPORT_TOP)/final.spef --chain-spef $(REPORT_CHAIN)/final.spef \
+	    --top-spef $(REPORT_TOP)/final.spef --chain-spef $(FLAT_BAD)/chain_cut.spef \
 	    --extra-sdc $(FLAT_BAD)/violating.sdc --corners slow \
 	    --out $(FLAT_BAD)/flat --table $(FLAT_BAD)/flat_timing.txt > $(FLAT_BAD)/flat_timing.log || status=$$?; \
 	cat $(FLAT_BAD)/flat_timing.log; \
 	if [ $$status -ne 1 ]; then echo "flat-timing-bad: expected exit 1, got $$status"; exit 1; fi; \
-	for expected in "7 partitions linked, not 8" "constraints: [WARNING" "setup WNS -" "flat spread of clk"; do \
+	for expected in "7 partitions linked, not 8" "constraints: [WARNING" "setup WNS -" "flat spread of clk" \
+	    "nets unannotated with loads"; do \
 	    grep "^FAIL" $(FLAT_BAD)/flat_timing.log | grep -qF -- "$$expected" \
 	        || { echo "flat-timing-bad: missing: $$expected"; exit 1; }; \
 	done; \

@@ -144,8 +144,10 @@ def main():
             lines.append(f"{name:<12}(incomplete)")
             continue
         setup, hold = rows["setup"][0], rows["hold"][0]
+        # Drivers with no load, such as the open outputs of spare gates, have
+        # nothing to annotate and carry no timing, so the bound counts the rest
         nets, unannotated, loaded = (int(value) for value in rows["annotation"][0])
-        share = 100.0 * unannotated / nets if nets else 100.0
+        share = 100.0 * loaded / nets if nets else 100.0
         inside = min(float(values[0]) for values in rows["inside_hold"])
         mode, corner = name.split("_")
         own_hold = own.get((mode, corner))
@@ -159,7 +161,7 @@ def main():
         if float(rows["reset"][0][0]) < 0:
             failures.append(f"{name}: reset bound missed by {rows['reset'][0][0]} ps")
         if share > args.unannotated_limit:
-            failures.append(f"{name}: {share:.2f}% of nets unannotated, over {args.unannotated_limit}%")
+            failures.append(f"{name}: {share:.2f}% of nets unannotated with loads, over {args.unannotated_limit}%")
         details.append(f"{name}: {unannotated} of {nets} nets unannotated ({share:.2f}%), {loaded} of them with loads")
         for kind in ("worst_setup", "worst_hold"):
             for v in rows.get(kind, []):
@@ -201,7 +203,7 @@ def main():
 
     lines += ["", "reset: worst slack of the paths from rst_n and reg_rst_n; inside hold: worst hold",
               "with both ends in one partition copy; own hold: the partition's sign-off figure at the",
-              "same mode and corner; unannot.: share of nets without parasitics", ""]
+              "same mode and corner; unannot.: share of nets whose driver has loads and no parasitics", ""]
 
     lines += ["Clock latency at the register clock pins (ps, late arrival of the rising edge)", "",
               f"{'run':<12}{'clock':<9}{'group':<12}{'count':>7}{'min':>8}{'max':>8}{'mean':>8}{'spread':>8}"]

@@ -17,12 +17,38 @@ foreach lib $::env(LIBS) {
 }
 read_db $::env(DB)
 read_spef $::env(SPEF)
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    note problem "no annotation report"
-    set unannotated -1
+# Unannotated drivers, and those of them that have loads. Drivers with no
+# load, such as the open outputs of spare gates, have nothing to annotate.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated 0
+set loaded 0
+set in_list 0
+foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) unannotated drivers} $line]} {
+        set in_list 1
+        continue
+    }
+    if {[regexp {^Found} $line]} {
+        set in_list 0
+        continue
+    }
+    if {$in_list && [regexp {^\s+(\S+)$} $line -> name]} {
+        incr unannotated
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            incr loaded
+        }
+    }
 }
-note annotation [llength [get_nets *]] $unannotated
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+    note problem "no annotation report"
+    set loaded -1
+}
+note annotation [llength [get_nets *]] $unannotated $loaded
 
 set ::clock_tree_built 1
 with_output_to_variable sdc_log { read_sdc $::env(SDC) }

@@ -110,10 +110,11 @@ def main():
         messages += [f"{name}: constraints: {values[0]}" for values in rows.get("sdc_message", [])]
         if "done" not in rows:
             failures.append(f"{name}: incomplete summary")
-        for nets, unannotated in rows.get("annotation", []):
-            share = 100.0 * int(unannotated) / max(int(nets), 1)
-            if int(unannotated) < 0 or share > 1.0:
-                failures.append(f"{name}: unannotated drivers {unannotated} of {nets} nets ({share:.1f}%)")
+        for nets, unannotated, loaded in rows.get("annotation", []):
+            share = 100.0 * int(loaded) / max(int(nets), 1)
+            if int(loaded) < 0 or share > 1.0:
+                failures.append(f"{name}: unannotated drivers with loads {loaded} of {nets} nets ({share:.1f}%), "
+                                f"{unannotated} unannotated in all")
 
     lines = ["Layout report of both levels", "", "Utilization: cells (taps, fill and decap out) and macros over the core",
              "", f"{'level':<11}{'stage':<11}{'core um2':>10}{'cells um2':>11}{'macros um2':>12}{'taps um2':>10}"
