@@ -114,11 +114,13 @@ proc clock_branches {port} {
     return $branches
 }
 
-# Spread of the spine's registers of one clock
+# Spread of the spine's registers of one clock. Spare flops hold no function
+# and stay out of the spread and the targets.
 proc register_spread {clock} {
     set latencies {}
     foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] ne "bsc_chain"} {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] ne "bsc_chain" && ![string match spare_g* [get_name $cell]]} {
             lappend latencies [get_property $pin arrival_max_rise]
         }
     }
@@ -141,7 +143,8 @@ proc latest_partition {clock} {
 proc register_quantile {clock share} {
     set latencies {}
     foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] ne "bsc_chain"} {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] ne "bsc_chain" && ![string match spare_g* [get_name $cell]]} {
             lappend latencies [get_property $pin arrival_max_rise]
         }
     }
@@ -203,4 +206,37 @@ proc balance_branches {clock spine_target partition_target first_sizes spine_too
         }
     }
     return $resized
+}
+
+# A partition pin that stays early by more than the tolerance once its
+# buffer is sized gets a second buffer in front of the pin, sized the same
+# way. The tree builder can reach one partition pin 25 ps before the others,
+# more than the smallest size that keeps the slew aim can take up. Returns
+# the new buffers.
+proc delay_partition_pins {clock target} {
+    global balance_tolerance balance_sizes block
+    set added {}
+    foreach branch [clock_branches $clock] {
+        lassign $branch buffer sinks
+        if {[llength $sinks] != 1 || ![lindex $sinks 0 1]} {
+            continue
+        }
+        set mean [lindex [branch_figures $buffer $sinks] 0]
+        if {$target - $mean <= $balance_tolerance} {
+            continue
+        }
+        set pin [lindex $sinks 0 0]
+        set inserted [insert_buffer -buffer_cell [lindex $balance_sizes end] -load_pins [list $pin] \
+            -buffer_name clkbalance -net_name clkbalance_net]
+        set new [$block findInst [get_full_name $inserted]]
+        if {$new eq "NULL"} {
+            error "clock balance: the buffer in front of $pin is not in the database"
+        }
+        # The new nets have no wires yet; round two sizes it again on extracted wires
+        set chosen [best_size $new $sinks $target [lindex $balance_sizes 0]]
+        lappend added $new
+        puts [format "clock balance: %s %s in front of %s, mean %.1f -> %.1f ps" [$new getName] $chosen $pin \
+            $mean [lindex [branch_figures $new $sinks] 0]]
+    }
+    return $added
 }

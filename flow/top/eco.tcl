@@ -112,6 +112,9 @@ foreach leaf [balance_branches clk $target $partition_target $first_sizes $spine
     lappend touched [[[$leaf findITerm Y] getNet] getName]
 }
 puts "eco: [llength $touched] clock buffers resized"
+foreach added [delay_partition_pins clk $partition_target] {
+    lappend touched [[[$added findITerm A] getNet] getName] [[[$added findITerm Y] getNet] getName]
+}
 
 # The port budgets count from the register nearest the mean clock arrival,
 # which moves with the tree, so the constraints are read again
