@@ -1054,10 +1054,17 @@ output are left open.
 
 The flops take the level's clock on their clock pins, from a leaf of the
 clock tree, so a fix that uses one needs only its D and QN wires and sees the
-same latency as its neighbours. Their clock pins are taken off while the
-tree is built and then joined to the nearest free-running leaf net of their
-clock. Left on the clock, a lone spare flop got a short branch of its own
-and became the earliest register of its level, 4 to 6 ps before the rest. At the top a group over the register file
+same latency as its neighbours. In the partition their clock pins are
+taken off while the tree is built and then joined to the nearest
+free-running leaf net of their clock. Left on the clock, a lone spare flop
+got a short branch of its own and became the partition's earliest
+register, 4 to 6 ps before the rest. At the top the nearest leaf can be
+over 100 um away at the spine's ends, so the top's spare flops stay sinks
+of the tree. Spare flops hold no function, so their clock arrival is kept
+out of the 30 ps bound on each clock's register spread and out of the
+top's clock balance, and the flat timing report lists it apart. Their only
+paths are scan links, which the sign-off times like any other, and a metal
+fix that uses a spare flop is timed anew. At the top a group over the register file
 takes ``reg_clk`` and the rest take ``clk``. Their scan enable is ``scan_en``
 and they are stitched into the chains of their clock like every other scan
 flop, with D tied low, so each spare flop is shifted and observed by scan and

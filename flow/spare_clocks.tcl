@@ -1,12 +1,13 @@
-# Spare flops and the clock tree
+# Spare flops and the partition's clock tree
 #
 # A spare flop stands alone on its grid point, often in an empty corner of
 # the rows, and the tree builder then gives it a short branch of its own: in
-# the first layout with spares they were the earliest registers of both
-# levels, 4 to 6 ps before the rest, and the flat spread went over its bound.
-# Their clock pins are therefore taken off before the tree is built and put
-# back on the nearest free-running leaf net of their clock afterwards, so
-# each spare flop arrives with its neighbours.
+# the first layout with spares they were the partition's earliest registers,
+# 4 to 6 ps before the rest. Their clock pins are therefore taken off before
+# the tree is built and put back on the nearest free-running leaf net of
+# their clock afterwards, so each spare flop arrives with its neighbours.
+# The top does not do this, since at the spine's ends the nearest leaf is
+# over 100 um away, and a spare flop put there came 70 ps late.
 
 proc spare_flops {block} {
     set flops {}

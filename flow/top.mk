@@ -58,7 +58,7 @@ TOP_FLOORPLAN_SCRIPTS := flow/top/floorplan.tcl flow/top/grid.tcl flow/pins_top.
     flow/bumps.py flow/chain/read_design.tcl flow/chain/checks.tcl flow/chain/scan_swap.tcl flow/top.mk
 TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/spares.tcl flow/spares.tcl flow/top/scan_stitch.tcl flow/chain/read_design.tcl \
     flow/chain/checks.tcl flow/top.mk
-TOP_CTS_SCRIPTS := flow/top/cts.tcl flow/spare_clocks.tcl flow/chain/scan_restitch.tcl flow/top/corners.tcl flow/chain/checks.tcl flow/top.mk
+TOP_CTS_SCRIPTS := flow/top/cts.tcl flow/chain/scan_restitch.tcl flow/top/corners.tcl flow/chain/checks.tcl flow/top.mk
 TOP_GLOBAL_ROUTE_SCRIPTS := flow/top/global_route.tcl flow/top/corners.tcl flow/top.mk
 TOP_ROUTE_SCRIPTS := flow/top/route.tcl flow/top/corners.tcl flow/top.mk
 TOP_ECO_SCRIPTS := flow/top/eco.tcl flow/top/clock_balance.tcl flow/top/corners.tcl flow/top.mk

@@ -186,7 +186,7 @@ def main():
                 failures.append(f"{name}: no register latency for {clock}")
                 continue
             groups["flat"] = pooled(registers)
-            for group in ("top", "partitions", "flat", "sram"):
+            for group in ("top", "partitions", "flat", "sram", "spare"):
                 if group in groups:
                     latency_lines.append(f"{name:<12}{clock:<9}{group:<12}{groups[group].row()}")
             flat = groups["flat"]
@@ -210,7 +210,9 @@ def main():
     lines += latency_lines
     lines += ["", "top: the top's own registers; partitions: the registers of all copies; flat: both together.",
               f"The flat spread of each clock is held to {args.max_spread:g} ps at the slow corner, in both modes.",
-              "The SRAM clock pins are listed apart for information, as the bound is on registers.", ""]
+              "The SRAM clock pins are listed apart for information, as the bound is on registers. So are",
+              "the spare flops of both levels, whose D is tied and whose only paths are scan links: the",
+              "timer holds those links, and a metal fix that uses a spare flop times it anew.", ""]
     names = [name for name, _, _ in results]
     for clock in sorted({clock for clock, _ in copies}):
         lines += [f"Latency in each partition copy, {clock} (min, max and mean of each run)", "",

@@ -196,7 +196,8 @@ foreach inst $partitions {
 
 # Clock latency at every register clock pin, late arrival of the rising edge
 # less the edge's time, per clock and group: the top's own registers, the
-# partitions' registers pooled and per copy, and the SRAMs apart
+# partitions' registers pooled and per copy, and the SRAMs and the spare
+# flops of both levels apart
 proc tally {key latency pin} {
     if {![dict exists $::groups $key]} {
         dict set ::groups $key [list 1 $latency $latency $latency $pin $pin]
@@ -226,6 +227,8 @@ foreach clock [all_clocks] {
         set owner [lindex [split $pin_name /] 0]
         if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x64"} {
             tally sram $latency $pin_name
+        } elseif {[string match spare_g* [lindex [split $pin_name /] end-1]]} {
+            tally spare $latency $pin_name
         } elseif {$owner in $partitions} {
             tally partitions $latency $pin_name
             tally $owner $latency $pin_name
@@ -235,7 +238,7 @@ foreach clock [all_clocks] {
     }
     dict for {key values} $::groups {
         lassign $values count low high sum low_pin high_pin
-        set kind [expr {$key in {top partitions sram} ? "latency" : "copy_latency"}]
+        set kind [expr {$key in {top partitions sram spare} ? "latency" : "copy_latency"}]
         note $kind $name $key $count [format %.2f $low] [format %.2f $high] [format %.2f [expr {$sum / $count}]] \
             $low_pin $high_pin
     }

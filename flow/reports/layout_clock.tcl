@@ -78,7 +78,11 @@ foreach clock [all_clocks] {
         }
         set latency [expr {[get_property $pin arrival_max_rise] - $edge}]
         set slew [get_property $pin slew_max]
+        # Spare flops hold no function, so their latency is listed apart
         set kind [expr {$master eq "fakeram_256x64" ? "sram" : "register"}]
+        if {[string match spare_g* [get_name [get_cells -of_objects $pin]]]} {
+            set kind spare
+        }
         note sink $name $kind $latency $slew [get_full_name $pin]
     }
 }

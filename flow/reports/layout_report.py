@@ -50,10 +50,10 @@ def flat_spread(path):
         problems.append(f"flat summary {path}: incomplete")
     spreads = {}
     for values in rows.get("latency", []):
-        if len(values) < 6 or values[1] not in ("top", "partitions", "sram"):
+        if len(values) < 6 or values[1] not in ("top", "partitions", "sram", "spare"):
             problems.append(f"flat summary {path}: unparsed latency line {' '.join(values)}")
             continue
-        if values[1] == "sram":
+        if values[1] in ("sram", "spare"):
             continue
         try:
             low, high = float(values[3]), float(values[4])

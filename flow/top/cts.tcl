@@ -20,11 +20,8 @@ set_wire_rc -clock -layer M5
 # builder balances the pin plus that delay against the spine's registers, so
 # the pin is reached early by the partition's insertion delay.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-source flow/spare_clocks.tcl
-set spare_pairs [spare_clocks_off [ord::get_db_block]]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
     -max_skew $::env(TOP_MAX_SKEW) -max_slew $::env(TOP_MAX_SLEW)
-spare_clocks_on [ord::get_db_block] $spare_pairs
 
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
