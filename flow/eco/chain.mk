@@ -16,19 +16,22 @@ CHAIN_ECO_POWERS ?= $(BUILD)/signoff/bsc_chain/power/instances.tsv
 
 # Pins within half the worst drop of their rail count as hot. A strap may cut
 # one leaf clock net (cost 1) but no net higher in the tree, and it keeps
-# 0.2 um from clock wires where it can; it may not run within 0.2 um of a net
-# higher in the tree, whose groups a strap beside it made 1.4 ps later. Where
-# no strap can go at a rail end, the rail is carried up to 1 um on M2 to a
-# strap of its net in the SRAM's halo. A leaf buffer moves at most 0.54 um
-# (ten sites), and every group on its input net must stay within 0.1 ps of its
-# latency on estimated wires. Routed and extracted, moves of 1 to 2.6 um
-# shifted groups about three times what the estimate showed, and the bound on
-# extracted wires is 0.3 ps, because hold has about 8 ps at the fast corner and
-# the flat clock spread is 0.2 ps under its bound.
-CHAIN_ECO_SETTINGS := HOT_SHARE=0.5 LATENCY_LIMIT=0.1 MAX_MOVE=0.54 NEAR_STRAP=1.0 CUT_MARGIN=0.05 \
-    NEAR_MARGIN=0.2 CUT_COST_LIMIT=1 NEAR_COST_LIMIT=99 BRIDGE_REACH=1.0
+# 0.2 um from clock wires where it can; it may run within 0.2 um of at most
+# one net higher in the tree, since the load of a strap beside a net made its
+# branch's groups up to 1.4 ps later. Where no strap can go at a rail end, the
+# rail is carried up to 1 um on M2 to a strap of its net in the SRAM's halo.
+# A leaf buffer moves at most 0.27 um (five sites), and every group on its
+# input net must stay within 0.1 ps of its latency on estimated wires. Routed
+# and extracted, a move of 0.43 um shifted its group by 0.58 ps against an
+# estimate of 0.01 ps, and moves of 1 to 2.6 um about three times what the
+# estimate showed. The bound on extracted wires is 0.3 ps for a moved group,
+# because hold has about 8 ps at the fast corner. The register spread may
+# grow by 1 ps: the frozen block's flat spread is 24.9 ps, 5.1 ps under its
+# bound (it was 0.2 ps under it when this margin was first set).
+CHAIN_ECO_SETTINGS := HOT_SHARE=0.5 LATENCY_LIMIT=0.1 MAX_MOVE=0.27 NEAR_STRAP=1.0 CUT_MARGIN=0.05 \
+    NEAR_MARGIN=0.2 CUT_COST_LIMIT=1 NEAR_COST_LIMIT=199 BRIDGE_REACH=1.0
 CHAIN_ECO_LATENCY_LIMIT := 0.3
-CHAIN_ECO_SPREAD_MARGIN := 0.2
+CHAIN_ECO_SPREAD_MARGIN := 1.0
 
 CHAIN_ECO_SCRIPTS := flow/eco/chain_eco.tcl flow/eco/chain_clock.tcl flow/chain/corners.tcl flow/chain/checks.tcl
 CHAIN_ECO_IR_ENV = LIBS="$(LIBS_TT)" RC_SCRIPT=$(KIT_DIR)/setRC.tcl M8_RESISTANCE=$(IR_M8_RESISTANCE) \
