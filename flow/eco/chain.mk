@@ -17,8 +17,9 @@ CHAIN_ECO_POWERS ?= $(BUILD)/signoff/bsc_chain/power/instances.tsv
 # Pins within half the worst drop of their rail count as hot. A strap may cut
 # one leaf clock net (cost 1) but no net higher in the tree, and it keeps
 # 0.2 um from clock wires where it can; it may run within 0.2 um of at most
-# one net higher in the tree, since the load of a strap beside a net made its
-# branch's groups up to 1.4 ps later. Where no strap can go at a rail end, the
+# two nets higher in the tree, since the load of a strap beside a net made its
+# branch's groups up to 1.4 ps later, and the spread check below holds the
+# sum. Where no strap can go at a rail end, the
 # rail is carried up to 1 um on M2 to a strap of its net in the SRAM's halo.
 # A leaf buffer moves at most 0.27 um (five sites), and every group on its
 # input net must stay within 0.1 ps of its latency on estimated wires. Routed
@@ -29,7 +30,7 @@ CHAIN_ECO_POWERS ?= $(BUILD)/signoff/bsc_chain/power/instances.tsv
 # grow by 1 ps: the frozen block's flat spread is 24.9 ps, 5.1 ps under its
 # bound (it was 0.2 ps under it when this margin was first set).
 CHAIN_ECO_SETTINGS := HOT_SHARE=0.5 LATENCY_LIMIT=0.1 MAX_MOVE=0.27 NEAR_STRAP=1.0 CUT_MARGIN=0.05 \
-    NEAR_MARGIN=0.2 CUT_COST_LIMIT=1 NEAR_COST_LIMIT=199 BRIDGE_REACH=1.0
+    NEAR_MARGIN=0.2 CUT_COST_LIMIT=1 NEAR_COST_LIMIT=299 BRIDGE_REACH=1.0
 CHAIN_ECO_LATENCY_LIMIT := 0.3
 CHAIN_ECO_SPREAD_MARGIN := 1.0
 
