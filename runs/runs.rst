@@ -362,3 +362,53 @@ records beside this table give the paths, causes and fixes.
      - 0
      - SIGNOFF PASS for all four and every own script; routed power ratio 1.327; GDS equal to the working build's
      - ``release.rst``
+   * - first layout with spare groups, spare flops as sinks of the tree
+     - both levels
+     - GDS, whole sign-off of both frozen levels, own scripts
+     - +39.2 partition, +31.5 top (sign-off)
+     - 0
+     - +8.1 partition, +5.5 top at FF
+     - 0
+     - 0
+     - both sign-offs pass but for the record; flat clk spread 35.1 ps fails (spare flops earliest at both levels, copies' means 14.7 ps apart); partition ECO 1.1% off VDD
+     - ``spares.rst``
+   * - spare flops on the nearest leaf at both levels
+     - both levels
+     - clock tree to GDS
+     - +10.6 top (final, SS)
+     -
+     - +5.5 top at FF
+     - 0
+     - 0
+     - a top spare flop 70 ps late at the spine's east end; flat spread 90.2 ps fails
+     - ``spares.rst``
+   * - partition's spare flops on leaves, top's as sinks, second buffer at early partition pins
+     - both levels
+     - clock tree to GDS, flat timing
+     - +12.8 top (final, SS); flat +12.8
+     - 0
+     - flat +5.8 at FF
+     - 0
+     - 0
+     - flat clk spread 24.9 ps with spare flops apart (34.4 ps before the second buffer)
+     - ``spares.rst``
+   * - partition IR ECO on the final partition, four settings
+     - ``bsc_chain``
+     - ECO, routing, extraction and the IR estimate
+     - within 0.1 of frozen
+     - 0
+     - within 0.1
+     - 0
+     - 0
+     - VDD 18.7% to 26.6% lower; moves of up to ten sites shifted a group 0.58 ps; spread growth 0.17 to 0.36 ps
+     - ``spares.rst``
+   * - partition ECO sign-off with straps beside one net above the leaves
+     - ``bsc_chain_eco``
+     - whole sign-off
+     - +37.2
+     - 0
+     - +7.4 at FF
+     - 0
+     - 0
+     - VDD 0.218% -> 0.180% (17.4% lower), VSS 44.1% lower; led to two nets allowed
+     - ``spares.rst``
