@@ -976,11 +976,11 @@ grid's own via stacks down to the rails and vias up to the existing M6
 supply pins. No M6 pin is added, because the partition's own IR run feeds
 every M6 pin as a source, and a new one would lower that figure without a
 feed from the top. Clock leaf buffers that share a hot span move into free
-sites nearby, by at most ten sites, with every other instance fixed and
+sites nearby, by at most five sites, with every other instance fixed and
 every net whose pins moved routed again. A strap keeps clear of clock nets
 above the leaves, since a clock gate's net routed anew shifted its groups by
-up to 5.5 ps, and it does not run within 0.2 um of one either, since the
-added load made a branch's groups 1.4 ps later. Where no strap can go at a
+up to 5.5 ps, and it runs within 0.2 um of at most two of them, since the
+added load made a branch's groups up to 1.4 ps later. Where no strap can go at a
 rail end beside an SRAM, the rail is carried on M2 for up to 1 um into the
 SRAM's halo, to the grid's strap of its net there, and joined to it with the
 grid's via stack.
