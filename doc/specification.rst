@@ -1209,6 +1209,12 @@ idle solver is what lifts the ratio above 1.20. Without it the solver's
 registers and the clock buffers that serve them drew about 8 mW of the
 sustained workload's 84 mW and the ratio stayed under 1.20.
 
+The spare groups draw the same power in both workloads: their flops' clock
+pins about 1.0 mW over the block, their leakage 6.8 uW at TT, since every
+input is tied and no output switches. The clock trees that reach the spare
+flops add about 2.5 mW more to each. A fix that brings a spare into use adds
+its own activity, which the power runs then measure like any other cell's.
+
 Test and scan
 =============
 

@@ -412,3 +412,13 @@ records beside this table give the paths, causes and fixes.
      - 0
      - VDD 0.218% -> 0.180% (17.4% lower), VSS 44.1% lower; led to two nets allowed
      - ``spares.rst``
+   * - release 1.2, ``make -k signoff`` of 0ff0a3d in a clean clone (started again after its frozen sign-offs)
+     - both levels and both ECOs
+     - GDS, ECOs, whole sign-off of four configurations, own scripts
+     - +37.2 partition, +18.0 top; flat +12.5
+     - 0
+     - +8.2 partition, +5.5 top, flat +5.8 at FF
+     - 0
+     - 0
+     - SIGNOFF PASS for all four and every own script; routed power ratio 1.312; GDS and base layers equal to the working build's
+     - ``release.rst``

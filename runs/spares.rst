@@ -11,8 +11,7 @@ design and the rules are in section Spare cells and metal ECOs of the
 specification. This record gives the layout figures, what went wrong on the
 way, and what each fix gained.
 
-The figures come from the release 1.2 run, ``make -k signoff
-SIGNOFF_FLAGS=--record`` from a clean checkout of ``3098e6a`` (run record
+The figures come from the release 1.2 run of ``0ff0a3d`` (run record
 *Release run from a clean checkout*, section Release 1.2), unless a line
 names a working run. The figures before the change come from the release 1.1
 run of ``dbb6709``.
@@ -49,8 +48,9 @@ databases, and the top's revision ties give 0x01 side by side at x = 247 to
 253 um, beside the register file's read path. Both reach figures sit within
 1 um of the plan, because the plan is half a pitch in each direction and the
 rows run to the edges of the grid's cells. The partition's starting
-utilization stays 53.0%, and with the spares it is 55.2% placed and 56.9%
-routed (release 1.1: 54.5% and 56.2%).
+utilization stays 53.0%, and with the spares it is 55.2% placed and 56.2%
+routed (release 1.1: 54.4% and 56.2%; the new tree and repair left fewer
+buffers than the spares added).
 
 Both checks were seen to fail: ``make spare-report-bad`` on a small layout
 with a spare missing, moved and resized, a floating input, a loaded output,
@@ -157,4 +157,68 @@ under its bound; it is 1 ps now that it stands 5.1 ps under it.
      - 19.16 -> 19.52 ps
 
 Every slack stays within 0.1 ps of the frozen one, and each moved group
-within 0.3 ps.
+within 0.3 ps. Signed off, the ECO of the release run takes VDD from 0.218%
+to 0.162% (25.6% lower) and VSS from 0.257% to 0.144% (43.8% lower). A
+working run with straps beside one clock net at most had reached only 17.4%
+on VDD at sign-off, because its worst spot after the ECO, ``clkbuf_leaf_1_clk``,
+had no strap, so two nets are now allowed; the estimate had shown 26.6% for
+both, since its worst spot lay elsewhere.
+
+The top's ECO needed no change. It takes VDD from 1.399% to 1.075% (23.2%
+lower) and VSS from 1.299% to 1.036% (20.3% lower), the narrowest margin of
+the four, as in release 1.1.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed power, standard cells (mW)
+     - sustained
+     - virus
+     - ratio
+   * - release 1.1
+     - 76.18
+     - 101.07
+     - 1.327
+   * - release 1.2
+     - 79.85
+     - 104.79
+     - 1.312
+   * - of which the 5,760 spare cells
+     - 1.00
+     - 1.00
+     -
+   * - change in clock power
+     - +2.54
+     - +2.47
+     -
+
+Both workloads draw about 3.7 mW more. The spare flops' clock pins take
+1.0 mW, the same in both, since their D is tied. The clock trees take 2.5 mW
+more: the partition's tree was built anew with its spare flops on the
+leaves, and the top's reaches 112 spare flops at 56 places along the spine.
+The rest is logic, 0.3 mW. The same absolute rise in both workloads brings
+the ratio from 1.327 to 1.312, still over 1.20. The estimate on the
+synthesized netlists, which hold no spares, is 1.293 (1.294). The spares
+leak 6.8 uW of the block's 0.65 mW of leakage in the routed run (TT), 0.72
+uW in each partition and 1.07 uW at the top in the sign-off's own run.
+
+Open points
+-----------
+
+- Both reach figures lie within 1 um of the plan (19.2 against 20 um, 24.3
+  against 25 um), so a grid that moves by a site could fail the check.
+- The top's spare flops are sinks of its tree, not of its leaves. The spare
+  flops of both levels arrive between 494.8 and 520.1 ps at SS in the ECO
+  databases, against 493.9 to 518.4 ps for the registers, so a fix that
+  uses one is timed anew.
+- The restitch after the clock tree orders every chain anew, spare flops
+  included, so a spare flop's scan neighbours are those of the routed
+  database, listed in the final netlist, not those of placement.
+- The frozen top's IR map at virus power reads 2.03% on VDD, over the
+  top's 2.0% share; the frozen sign-off gives 1.399%, the ECO's map 1.52%.
+- The locked testbench's file list does not name ``bsc_revision``; the
+  sign-off configurations and our own runs take the RTL from the design
+  description and the module tree.
