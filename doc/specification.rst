@@ -1122,7 +1122,11 @@ dont-touch, as are the tie nets, so repair neither sizes, buffers nor removes
 them, and the scan restitch after the clock tree leaves them alone when it
 takes unloaded repeaters off the old links. The flops are not dont-touch,
 because the tree builder must connect their clock pins and stops on a
-dont-touch sink. Fixed, they cannot move. The restitch orders every chain
+dont-touch sink. Fixed, they cannot move. The placement stage sets these
+holds with the database's own calls (``setPlacementStatus FIRM`` on every
+spare, ``setDoNotTouch`` on gates, ties and tie nets), which
+``detailed_placement``, ``repair_design``, ``repair_timing``,
+``clock_tree_synthesis`` and the ECOs' legalization honour. The restitch orders every chain
 anew along the tree, spare flops included, so only their SI and QN links
 change. ``make spare-report`` reads each level's final and ECO databases and
 fails on a spare that is missing, moved or resized, an input that floats or
