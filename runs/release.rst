@@ -1,6 +1,215 @@
 Release run from a clean checkout
 =================================
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare groups to both levels and takes the ID register's
+revision byte from tie cells (review rows P3 and P4, run record *Spare cells
+and the revision byte*). Both levels were laid out again: the partition from
+its placement stage, where the spares go in, and the top from synthesis.
+
+``make -k signoff SIGNOFF_FLAGS=--record`` started at 14:42 in a fresh clone
+of 3098e6a beside the locked limits, with an empty ``build/`` and an empty
+home folder. It passed the sign-off of the frozen partition and, while the
+frozen top's sign-off ran, a working run showed that the partition's IR ECO
+took only 17.4% off VDD at sign-off. 0ff0a3d lets a strap run beside two
+clock nets above the leaves and changes nothing else. The clone was moved
+to 0ff0a3d before any ECO stage ran, and since make had read the old
+settings when it started, it was stopped once the frozen top's sign-off had
+passed and started again in the same clone as ``make -k signoff
+SIGNOFF_FLAGS=--record -o signoff-chain -o signoff-top``, so that the two
+frozen sign-offs were not run twice. Every stage before the ECOs reads files
+that 0ff0a3d leaves as they were, and their checksums held, so the clone's
+frozen databases are those that a clean run of 0ff0a3d builds. The four GDS
+files equal those of the working build at 0ff0a3d.
+
+.. list-table:: Sign-off of the four configurations
+   :header-rows: 1
+
+   * - configuration
+     - time
+     - verdict
+   * - ``bsc_chain`` (frozen)
+     - 16 min 58 s
+     - SIGNOFF PASS, 28 passed
+   * - ``bsc`` (frozen)
+     - about 38 min (its ``time`` line was lost when make was stopped)
+     - SIGNOFF PASS, 29 passed
+   * - ``bsc_chain_eco``
+     - 16 min 52 s
+     - SIGNOFF PASS, 29 passed (frozen included)
+   * - ``bsc_eco``
+     - about 36 min
+     - SIGNOFF PASS, 30 passed (frozen and levels included)
+
+.. list-table:: Figures of the frozen and ECO databases
+   :header-rows: 1
+
+   * - figure
+     - ``bsc_chain``
+     - ``bsc_chain_eco``
+     - ``bsc``
+     - ``bsc_eco``
+   * - setup slack at SS
+     - +37.1 ps
+     - +37.2 ps
+     - +18.0 ps
+     - +18.0 ps
+   * - hold slack at FF
+     - +8.2 ps
+     - +8.2 ps
+     - +5.6 ps
+     - +5.5 ps
+   * - IR drop at virus power, VDD
+     - 0.218%
+     - 0.162% (25.6% lower)
+     - 1.399%
+     - 1.075% (23.2% lower)
+   * - IR drop at virus power, VSS
+     - 0.257%
+     - 0.144% (43.8% lower)
+     - 1.299%
+     - 1.036% (20.3% lower)
+   * - power, sign-off's own run
+     - 17.70 mW
+     - 17.70 mW
+     - 156.91 mW
+     - 156.92 mW
+   * - cell area
+     - 4,478 um2
+     - 4,478 um2
+     - 5,868 um2
+     - 5,868 um2
+   * - mutants caught, all / control
+     - 29 of 30 / 17 of 20
+     - 29 of 30 / 17 of 20
+     - 28 of 30 / 18 of 20
+     - 28 of 30 / 18 of 20
+   * - coverage, lines / branches
+     - 99.1% / 99.2%
+     - 99.1% / 99.2%
+     - 98.9% / 98.5%
+     - 98.9% / 98.5%
+
+The top's hold slack at FF fell from +8.2 to +5.5 ps against release 1.1.
+Its worst hold path is a scan link between two entries of the output FIFO
+(``u_out_fifo.g_entry[9].stored[54]`` to ``g_entry[2].stored[55]``); the
+flow's hold margin is 5 ps. The top ECO's VSS reduction is again the
+narrowest margin, 20.3% against the 20% goal.
+
+Own scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - scan shift and four-state reset simulation, final netlists
+     - PASS at both levels, every chain whole with its spare flops
+   * - power estimate, synthesized netlists
+     - 258.77 against 200.08 mW, ratio 1.293, PASS
+   * - routed power, gate-level activity over half-symbol windows
+     - 104.79 against 79.85 mW of standard cells, ratio 1.312, PASS
+   * - gated clocks, routed run and estimate
+     - PASS, every pin of 1,142 gated branches (51,399 and 49,387 pins)
+       holds its gate's simulated activity in both workloads, and the
+       solver's six gates stay shut in the sustained window
+   * - IR maps of the frozen databases at virus power
+     - partition 0.30% / 0.31%, top 2.03% / 1.72% (VDD / VSS); the top's VDD
+       map is over its 2.0% share, reported and not failed (the frozen
+       top's sign-off gives 1.399%)
+   * - IR maps of the ECO databases at virus power
+     - partition 0.22% / 0.20%, top 1.52% / 1.27%, every level within its
+       share, drawn with 20.38 mW for the busiest partition and 184.79 mW
+       at the top
+   * - combined IR at 1.25 times power, frozen
+     - virus 2.90% / 2.53%, sustained 1.62% / 1.91%, PASS
+   * - combined IR at 1.25 times power, ECO
+     - virus 2.18% / 1.84%, sustained 1.31% / 1.38%, PASS
+   * - per-rail drop of the ECO against the frozen database
+     - partition 25.6% / 43.8% lower, top 23.2% / 20.3% lower, PASS
+   * - flat timing, frozen
+     - setup +12.8 ps (func, SS), hold +5.8 ps (FF), clk spread 24.9 ps
+       (spare flops listed apart, 25.2 ps), PASS
+   * - flat timing, ECO
+     - setup +12.5 ps (func, SS), hold +5.8 ps (FF), clk spread 24.6 ps,
+       PASS
+   * - Vt mix
+     - SLVT 11.3% of the partition, 9.9% of the top's own cells, 11.1% of
+       the block's 224,947 cells, PASS
+   * - layout report, frozen levels
+     - PASS; partition 53.0% at the floorplan, 55.2% placed, 56.2% routed
+   * - spare report, final and ECO databases of both levels
+     - PASS; 38 and 56 complete groups, 19.2 and 24.3 um at most from a
+       group, revision ties wired to 0x01
+   * - spare report and base-layer compare, bad cases
+     - both fail as expected
+   * - hand-off
+     - 66 files from the ECO databases under ``build/handoff``, the spare
+       lists and the spare report among them, the manifest naming 0ff0a3d
+       with one file changed since (``runs/signoff.csv``)
+
+The GDS files of this run have the same SHA-256 as those of the working
+build at 0ff0a3d, and ``make base-compare`` finds their 13 base layers
+identical:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - this run and the working build
+     - base-layer compare
+   * - ``bsc_chain``
+     - ``311f2d01e0bc``
+     - PASS, 13.3 s
+   * - ``bsc``
+     - ``7b92a84db1b3``
+     - PASS, 55.0 s
+   * - ``bsc_chain_eco``
+     - ``5ec51bff6785``
+     - PASS, 13.5 s
+   * - ``bsc_eco``
+     - ``bf1ebab69f25``
+     - PASS, 60.3 s
+
+Since these files are equal byte for byte, the compare shows no more than
+their equality here. Between the frozen partition and its ECO it fails on 6
+of the 13 layers, in a box from (54.4, 68.3) to (56.4, 147.7) um that holds
+exactly the two clock leaf buffers that the ECO moved: the IR ECO is not a
+metal-only change, as its moved cells say.
+
+``signoff run --release`` then ran on each of the four configurations in the
+same clone, each with its own output folder, each started once the main run
+had recorded that configuration's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - time
+     - verdict
+   * - ``bsc_chain``
+     - about 31 min
+     - SIGNOFF PASS, 29 passed (record included)
+   * - ``bsc``
+     - about 64 min
+     - SIGNOFF PASS, 30 passed (levels and record included)
+   * - ``bsc_chain_eco``
+     - about 32 min
+     - SIGNOFF PASS, 30 passed (frozen and record included)
+   * - ``bsc_eco``
+     - about 44 min
+     - SIGNOFF PASS, 31 passed (frozen, levels and record included)
+
+They ran beside the main run and beside each other, so their times are
+longer than its own, and are read from their logs' start and end. As
+before, each plain run counts one check fewer, ``record``.
+``signoff/pending`` is empty, so nothing of the project stands open beside
+these verdicts. A CI run of fb4da72 from a clean clone with an empty home
+folder passed in 16 min under the load of a release run.
+
+
 Release 1.1
 -----------
 
