@@ -2,6 +2,7 @@
   "top": "bsc",
   "files": [
     "rtl/bsc_pkg.sv",
+    "rtl/bsc_revision_pkg.sv",
     "rtl/bsc.sv",
     "rtl/bsc_bus.sv",
     "rtl/bsc_chain.sv",
@@ -76,11 +77,11 @@
       "+test=registers",
       "+test=solver",
       "+test=overrun",
-      "+test=reset_phase",
-      "+test=reset_crossing",
+      "+test=reset_phase +then=core_reset_alone",
+      "+test=reset_crossing +then=core_reset_leftover",
       "+test=reset_symbol",
-      "+test=reg_reset",
-      "+test=reset_both",
+      "+test=reg_reset +then=core_reset_resend",
+      "+test=reset_both +then=reset_order",
       "+test=reset_both +seed=2"
     ]
   },

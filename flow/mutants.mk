@@ -60,7 +60,7 @@ gated-clocks-open-%: $(CHAIN_VIEWS) $(POWER_CHAIN_NETLIST)
 	rm -rf $(GATES_OPEN)/$*; mkdir -p $(GATES_OPEN)/$*
 	$(MUTANTS_GATES) --apply $* --out $(GATES_OPEN)
 	$(MAKE) --no-print-directory TOP=$(GATES_OPEN)/$*/bsc \
-	    TOP_RTL="$$($(PYTHON) flow/top/rtl_top.py $(TOP_NAME) --rtl $(GATES_OPEN)/$*/rtl --package bsc_pkg.sv \
+	    TOP_RTL="$$($(PYTHON) flow/top/rtl_top.py $(TOP_NAME) --rtl $(GATES_OPEN)/$*/rtl --package bsc_pkg.sv --package bsc_revision_pkg.sv \
 	    --block $(CHAIN_TOP) | tr "\n" " ")" $(GATES_OPEN)/$*/bsc/synth/$(TOP_NAME).v
 	$(MAKE) --no-print-directory POWER=$(GATES_OPEN)/$*/power \
 	    POWER_TOP_NETLIST=$(abspath $(GATES_OPEN)/$*/bsc/synth/$(TOP_NAME).v) \
@@ -88,7 +88,7 @@ scan-sim-mutant: finish-chain finish-top
 	rm -rf $(SCAN_MUTANT); mkdir -p $(SCAN_MUTANT)
 	$(MUTANTS_GATES) --apply scan_lane0 --out $(SCAN_MUTANT)
 	$(MAKE) --no-print-directory TOP=$(SCAN_MUTANT_TOP) \
-	    TOP_RTL="$$($(PYTHON) flow/top/rtl_top.py $(TOP_NAME) --rtl $(SCAN_MUTANT)/scan_lane0/rtl --package bsc_pkg.sv \
+	    TOP_RTL="$$($(PYTHON) flow/top/rtl_top.py $(TOP_NAME) --rtl $(SCAN_MUTANT)/scan_lane0/rtl --package bsc_pkg.sv --package bsc_revision_pkg.sv \
 	    --block $(CHAIN_TOP) | tr "\n" " ")" $(SCAN_MUTANT_TOP)/final.odb > $(SCAN_MUTANT)/layout.log 2>&1
 	@status=0; $(MAKE) --no-print-directory SCAN_TOP_NETLIST=$(SCAN_MUTANT_TOP)/final.v VERIFY=$(SCAN_MUTANT)/verify \
 	    scan-sim-top > $(SCAN_MUTANT)/scan.log 2>&1 || status=$$?; grep -E "^FAIL|^scan shift:" $(SCAN_MUTANT)/scan.log; \

@@ -30,7 +30,7 @@ POWER_TOP_NETLIST = $(abspath $(TOP_NETLIST))
 POWER_NETLISTS = $(POWER_CHAIN_NETLIST) $(POWER_TOP_NETLIST)
 # The RTL comes from the design's own module tree, since the testbench's file
 # list predates the revision byte's module, and the testbench files from that list
-BENCH_RTL := $(shell $(PYTHON) flow/rtl_files.py bsc --package bsc_pkg.sv)
+BENCH_RTL := $(shell $(PYTHON) flow/rtl_files.py bsc --package bsc_pkg.sv --package bsc_revision_pkg.sv)
 BENCH_TB := $(filter-out rtl/%,$(if $(wildcard tb/bench.f),$(shell cat tb/bench.f)))
 # Cell models for the RTL: the testbench's, and the revision byte's tie cells
 RTL_MODELS := $(wildcard tb/models/*.sv) $(wildcard tests/models/*.sv)

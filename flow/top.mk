@@ -5,7 +5,7 @@
 TOP := $(BUILD)/bsc
 TOP_NAME := bsc
 TOP_SDC := constraints/bsc.sdc
-TOP_RTL = $(shell $(PYTHON) flow/top/rtl_top.py $(TOP_NAME) --package bsc_pkg.sv --block bsc_chain)
+TOP_RTL = $(shell $(PYTHON) flow/top/rtl_top.py $(TOP_NAME) --package bsc_pkg.sv --package bsc_revision_pkg.sv --block bsc_chain)
 TOP_NETLIST := $(TOP)/synth/$(TOP_NAME).v
 TOP_THREADS := 4
 

@@ -8,6 +8,7 @@
 // a ramp read asks the core for the current value.
 module bsc_regfile
   import bsc_pkg::*;
+  import bsc_revision_pkg::REVISION;
 (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -60,9 +61,9 @@ module bsc_regfile
   localparam logic [11:0] ADDR_OVERRUN_COUNT = 12'h00B;
   localparam logic [11:0] ADDR_LAST_PASS = 12'h00C;
 
-  // ID: 'BSC' and the revision, which tie cells give so a metal revision can change it
+  // ID: 'BSC' and the revision (bsc_revision_pkg), which tie cells give so a metal
+  // revision can change it
   localparam logic [23:0] ID_BASE = 24'h42_5343;
-  localparam logic [7:0] REVISION = 8'h01;
   localparam logic [31:0] WEIGHT_RESET = 32'h0000_4000;
   localparam int WEIGHTS = 2*CHAINS;
 
@@ -484,15 +485,28 @@ module bsc_regfile
   //--------------------------------------------------------------------------
 
   logic status_clear;
+  logic core_reset_set;
 
   assign status_clear = host_local & reg_write & (reg_addr == ADDR_STATUS);
+
+  // core_reset records a core reset seen while the register file is out of
+  // reset: the core held in reset, an announcement that starts while no
+  // other is open, or a core found waiting for its resend after a register
+  // reset. An announcement that is already up when the register file leaves
+  // reset (need_decision_q still set) belongs to a core reset that ended
+  // while the register file was in reset, and one that overlaps the
+  // announcement before it (need_core_resend_q set) adds nothing. Gates in
+  // this clock domain only, between existing nets, so that spare cells can
+  // carry the change in metal.
+  assign core_reset_set = (core_down & ~need_core_resend_q & ~need_decision_q) | core_held
+                        | (decide & status_resend_busy);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_reset_q <= 1'b0;
       settings_lost_q <= 1'b1;
     end else begin
-      if (core_down | (decide & status_resend_busy)) begin
+      if (core_reset_set) begin
         core_reset_q <= 1'b1;
       end else if (status_clear & reg_wdata[0]) begin
         core_reset_q <= 1'b0;

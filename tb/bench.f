@@ -1,4 +1,5 @@
 rtl/bsc_pkg.sv
+rtl/bsc_revision_pkg.sv
 rtl/bsc.sv
 rtl/bsc_bus.sv
 rtl/bsc_chain.sv
@@ -21,6 +22,7 @@ rtl/bsc_qpsk.sv
 rtl/bsc_regfile.sv
 rtl/bsc_reset_sync.sv
 rtl/bsc_residual.sv
+rtl/bsc_revision.sv
 rtl/bsc_rotator.sv
 rtl/bsc_sine_table.sv
 rtl/bsc_solver.sv
