@@ -17,15 +17,21 @@ import numpy as np
 # Sizes
 
 PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "bsc_pkg.sv"
+REVISION_PACKAGE = PACKAGE.with_name("bsc_revision_pkg.sv")
 
 
 def package_value(name: str, path: Path = PACKAGE) -> int:
-    """Return an integer localparam of bsc_pkg, failing if it is not found."""
+    """Return an integer localparam of a package, failing if it is not found.
+
+    The value may be a plain decimal or a sized literal such as 8'h02.
+    """
     text = path.read_text()
-    match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", text)
+    match = re.search(rf"localparam\s+(?:int|logic\s*\[[^\]]*\])\s+{name}\s*=\s*"
+                      rf"(?:\d+'([bdh]))?([0-9a-fA-F_]+)\s*;", text)
     if match is None:
         raise ValueError(f"{name} not found in {path}")
-    return int(match.group(1))
+    base = {"b": 2, "d": 10, "h": 16, None: 10}[match.group(1)]
+    return int(match.group(2).replace("_", ""), base)
 
 
 # SUBBANDS follows the package because it is chosen after trial synthesis
@@ -537,7 +543,8 @@ ADDRESS_OVERRUN_COUNT = 0x00B
 ADDRESS_LAST_PASS = 0x00C
 ADDRESS_WEIGHT = 0x100
 ADDRESS_RAMP = 0x200
-BLOCK_ID = 0x42534301
+# 'BSC' and the revision byte, which a metal revision changes
+BLOCK_ID = (0x425343 << 8) | package_value("REVISION", REVISION_PACKAGE)
 
 # Pass lengths in cycles, from the plan's estimate of the solver steps
 PASS_CYCLES = 4620
@@ -610,6 +617,9 @@ class Block:
     transfer after a reset is not a symbol boundary, the solver counters and
     RAMP registers clear with the core, and a layer commit counts as committed
     in the register file from the moment it is written.
+
+    A new block stands as after both resets with rst_n released first, so
+    STATUS reads 0x10.
     """
 
     def __init__(self, subbands: int = SUBBANDS, pass_cycles: int = PASS_CYCLES,
@@ -664,6 +674,12 @@ class Block:
         """Core reset alone: the core is cleared and the register file resends."""
         self._reset_core()
         self.status |= 0x1
+
+    def reset_both(self, core_released_first: bool = True):
+        """Both resets: STATUS.core_reset is set unless rst_n is released first."""
+        self._reset_registers()
+        self.status = 0x10 if core_released_first else 0x11
+        self._reset_core()
 
     def reset_registers(self):
         """Register reset alone: reset values go to the core and the weights commit."""

@@ -31,7 +31,7 @@ package bsc_tb_pkg;
   localparam logic [11:0] ADDRESS_WEIGHT = 12'h100;
   localparam logic [11:0] ADDRESS_RAMP = 12'h200;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4253_4301;
+  localparam logic [31:0] BLOCK_ID = {24'h42_5343, bsc_revision_pkg::REVISION};
   localparam logic [31:0] RESET_CONTROL = 32'h0000_0001;
   localparam logic [31:0] RESET_THRESHOLD = 32'h0000_0800;
   localparam logic [31:0] RESET_SPACING = 32'h0000_0D05;
@@ -54,6 +54,12 @@ package bsc_tb_pkg;
 
   // Status and counters may be this many reg_clk cycles old
   localparam int STATUS_LAG = 20;
+
+  // reg_clk edges after the release of reg_rst_n, counted from 1. The register file samples the core reset
+  // from the third. A minimum core reset that starts before the second can merge with the announcement
+  // left over from an earlier one, so STATUS.core_reset may stay 0 (a known limit of the register file).
+  localparam int HELD_SAMPLE_EDGE = 3;
+  localparam int ANNOUNCE_EDGE = 2;
 
   localparam int STIMULUS_SPACING = 3333;
   localparam int MAX_SYMBOLS = 1024;
@@ -277,6 +283,7 @@ package bsc_tb_pkg;
 
     // Run control
     string test_name;
+    string next_test;
     int seed;
     int max_errors;
     int error_count;
@@ -304,6 +311,7 @@ package bsc_tb_pkg;
     bit model_core_reset;
     bit model_core_reset_unknown;
     bit model_settings_lost;
+    real core_release_time;
 
     // Settings in force in the core, and changes on their way to it
     change_t changes [$];
@@ -334,6 +342,7 @@ package bsc_tb_pkg;
     ramp_set_t last_committed;
     int core_generation;
     bit tracker_on;
+    bit tracker_busy;
     int tracker_polls;
 
     // Tag and subcarrier tracking
@@ -431,10 +440,12 @@ package bsc_tb_pkg;
     bit trace_registers;
 
     function new(virtual bsc_tb_if vif);
-      logic [63:0] seed_mix;
       this.vif = vif;
       if (!$value$plusargs("test=%s", test_name)) begin
         test_name = "workload";
+      end
+      if (!$value$plusargs("then=%s", next_test)) begin
+        next_test = "";
       end
       if (!$value$plusargs("seed=%d", seed)) begin
         seed = 1;
@@ -447,17 +458,7 @@ package bsc_tb_pkg;
       end
       trace_registers = $test$plusargs("trace_registers");
       reg_period = 8.138;
-      seed_mix = 64'h9E37_79B9_7F4A_7C15 * (seed + 1);
-      for (int n = 0; n < test_name.len(); n++) begin
-        seed_mix = (seed_mix ^ test_name[n]) * 64'h0000_0100_0000_01B3;
-      end
-      for (int n = 0; n < 4; n++) begin
-        random_state[n] = seed_mix ^ (64'hD1B5_4A32_D192_ED03 * (n + 1));
-        if (random_state[n] == 0) begin
-          random_state[n] = 64'h1;
-        end
-        void'(random32(n));
-      end
+      seed_streams(test_name);
       reg_phase = 0.5 + random_real(3) * 7.0;
 
       error_count = 0;
@@ -466,7 +467,7 @@ package bsc_tb_pkg;
       cycle = 0;
       reg_cycle = 0;
       reset_register_model();
-      model_core_reset_unknown = 1'b0;
+      core_release_time = 0.0;
       weight_versions.push_back(Reference::default_weights());
       ramp_versions.push_back('0);
       force_mask = RESET_PILOT_MASK[15:0];
@@ -480,6 +481,7 @@ package bsc_tb_pkg;
       ramp_known_upto = 0;
       core_generation = 0;
       tracker_on = 1'b0;
+      tracker_busy = 1'b0;
       tracker_polls = 0;
       expected_pass_count = 0;
       expected_commit_count = 0;
@@ -563,6 +565,22 @@ package bsc_tb_pkg;
       end
     endfunction
 
+    // Random streams from the seed and the test's name
+    function void seed_streams(string name);
+      logic [63:0] seed_mix;
+      seed_mix = 64'h9E37_79B9_7F4A_7C15 * (seed + 1);
+      for (int n = 0; n < name.len(); n++) begin
+        seed_mix = (seed_mix ^ name[n]) * 64'h0000_0100_0000_01B3;
+      end
+      for (int n = 0; n < 4; n++) begin
+        random_state[n] = seed_mix ^ (64'hD1B5_4A32_D192_ED03 * (n + 1));
+        if (random_state[n] == 0) begin
+          random_state[n] = 64'h1;
+        end
+        void'(random32(n));
+      end
+    endfunction
+
     function void finish_run();
       finishing = 1'b1;
       if (error_count == 0) begin
@@ -612,6 +630,7 @@ package bsc_tb_pkg;
       model_committed = Reference::default_weights();
       model_settings_lost = 1'b1;
       model_core_reset = 1'b0;
+      model_core_reset_unknown = 1'b0;
     endfunction
 
     // Settings on their way to the core
@@ -1050,6 +1069,18 @@ package bsc_tb_pkg;
         reg_edges_since_release++;
       end
       reg_window = vif.reg_rst_n !== 1'b1 || reg_edges_since_release <= 2;
+
+      // Core reset seen by the register file
+      // The core's synchronized reset ends up to two clk cycles after the pin, so a release just before
+      // this edge leaves the bit open.
+      if (started && vif.reg_rst_n === 1'b1 && reg_edges_since_release >= HELD_SAMPLE_EDGE) begin
+        if (vif.rst_n !== 1'b1) begin
+          model_core_reset = 1'b1;
+          model_core_reset_unknown = 1'b0;
+        end else if (!model_core_reset && core_reset_seen && $realtime - core_release_time < 2.0 * clk_period + 0.1) begin
+          model_core_reset_unknown = 1'b1;
+        end
+      end
       if (started && reg_reset_seen) begin
         if ($isunknown(vif.reg_ack_sample)) begin
           fail("reg_ack unknown");
@@ -1125,14 +1156,20 @@ package bsc_tb_pkg;
       carrier_known[0] = 1'b0;
       carrier_known[1] = 1'b0;
       changes.delete();
-      if (!in_reg_reset) begin
+
+      // STATUS.core_reset, left open where the register file's known limit applies
+      if (!in_reg_reset && reg_edges_since_release >= ANNOUNCE_EDGE) begin
         model_core_reset = 1'b1;
+        model_core_reset_unknown = 1'b0;
+      end else if (!in_reg_reset && !model_core_reset) begin
+        model_core_reset_unknown = 1'b1;
       end
     endfunction
 
     function void core_reset_end();
       in_core_reset = 1'b0;
       core_release_reg_cycle = reg_cycle;
+      core_release_time = $realtime;
       force_mask = model_pilot_mask;
       force_enable = model_control[0];
       force_weight_version = weight_version_of(model_committed);
@@ -1209,9 +1246,10 @@ package bsc_tb_pkg;
         return;
       end
       if (address == ADDRESS_STATUS) begin
-        if (data[0]) begin
+        // A core reset in force sets core_reset again over the clear, and one just ended may do so
+        if (data[0] && !in_core_reset) begin
           model_core_reset = 1'b0;
-          model_core_reset_unknown = 1'b0;
+          model_core_reset_unknown = $realtime - core_release_time < 4.0 * reg_period;
         end
         if (data[4]) begin
           model_settings_lost = 1'b0;
@@ -1521,7 +1559,9 @@ package bsc_tb_pkg;
         reg_idle(16);
         if (tracker_on && !in_reg_reset && vif.reg_rst_n === 1'b1
             && (oldest_running_pass() >= 0 || tracker_polls % 8 == 0)) begin
+          tracker_busy = 1'b1;
           tracker_poll();
+          tracker_busy = 1'b0;
         end else if (tracker_on) begin
           tracker_polls++;
         end
@@ -1628,7 +1668,6 @@ package bsc_tb_pkg;
       reg_idle(4);
       #(reg_period * 0.41);
       vif.reg_rst_n = 1'b1;
-      model_core_reset_unknown = 1'b1;
       after_reset_access();
     endtask
 

@@ -844,7 +844,6 @@ package bsc_tb_tests_pkg;
       #(clk_period * random_real(3));
       vif.rst_n = 1'b0;
       vif.reg_rst_n = 1'b0;
-      model_core_reset_unknown = 1'b1;
       fork
         begin
           #(8.0 * clk_period);
@@ -961,7 +960,6 @@ package bsc_tb_tests_pkg;
         #(clk_period * random_real(3));
         vif.rst_n = 1'b0;
         vif.reg_rst_n = 1'b0;
-        model_core_reset_unknown = 1'b1;
         fork
           begin
             #(8.0 * clk_period);
@@ -992,14 +990,193 @@ package bsc_tb_tests_pkg;
       end
     endtask
 
-    task run();
-      Reference::build();
-      check_arithmetic();
-      $display("test %s seed %0d clk %0.4f ns reg_clk phase %0.3f ns", test_name, seed, clk_period, reg_phase);
-      fork
-        run_tracker();
-      join_none
-      case (test_name)
+    // STATUS.core_reset around both resets
+
+    // STATUS must read exactly this, and the bench's own model must agree
+    task check_status_exact(logic [31:0] expected, string what);
+      if (model_core_reset_unknown || model_status() !== expected) begin
+        fail($sformatf("%s: the bench model gives STATUS %08h%s, the test %08h", what, model_status(),
+                       model_core_reset_unknown ? " with core_reset unknown" : "", expected));
+      end
+      check_status(expected, 32'hFFFF_FFFF, what);
+    endtask
+
+    // A short symbol shows that data passes after the resets
+    task short_symbol(int tag);
+      source_rate = 100;
+      plan_symbol(tag % 16, 12, 12, 100, 100, ORDER_ALTERNATE, DATA_FULL, PILOTS_NONE, 0);
+      wait_plan_done();
+      wait_drained();
+    endtask
+
+    // Both resets at their minimum lengths or longer, falling in either order or together, then released in
+    // the order given. One round releases rst_n less than two reg_clk cycles ahead of reg_rst_n.
+    task both_resets(bit core_first, int round);
+      real core_low;
+      reg_resets_expected = 1'b1;
+      @(posedge vif.clk);
+      #(clk_period * random_real(3));
+      if (round % 3 == 1) begin
+        vif.rst_n = 1'b0;
+        #(random_real(3) * 3.0 * clk_period);
+        vif.reg_rst_n = 1'b0;
+      end else if (round % 3 == 2) begin
+        vif.reg_rst_n = 1'b0;
+        #(random_real(3) * 3.0 * clk_period);
+        vif.rst_n = 1'b0;
+      end else begin
+        vif.rst_n = 1'b0;
+        vif.reg_rst_n = 1'b0;
+      end
+      if (core_first) begin
+        core_low = round == 3 ? reg_period * (4.0 + random_real(3)) : clk_period * (8.0 + random_real(3) * 4.0);
+        #(core_low);
+        vif.rst_n = 1'b1;
+        #((core_low < 4.0 * reg_period ? 4.0 * reg_period - core_low : 0.0) + reg_period * (0.2 + random_real(3) * 1.5));
+        vif.reg_rst_n = 1'b1;
+      end else begin
+        #(reg_period * (4.0 + random_real(3)));
+        vif.reg_rst_n = 1'b1;
+        #(reg_period * (4.0 + random_real(3) * 4.0));
+        vif.rst_n = 1'b1;
+      end
+      after_reset_access();
+      reg_resets_expected = 1'b0;
+    endtask
+
+    // Minimum core reset, starting this far into a reg_clk cycle
+    task short_core_reset(real offset);
+      #(offset);
+      vif.rst_n = 1'b0;
+      #(8.0 * clk_period);
+      vif.rst_n = 1'b1;
+    endtask
+
+    // Both release orders at several phases: 0x10 with rst_n released first, 0x11 with reg_rst_n
+    task test_reset_order();
+      bit core_first;
+      reset_both_at_start();
+      check_status_exact(32'h0000_0010, "STATUS after the first resets, rst_n released first");
+      for (int round = 0; round < 6; round++) begin
+        core_first = round % 2 == 1;
+        both_resets(core_first, round);
+        if (core_first) begin
+          check_status_exact(32'h0000_0010, "STATUS after both resets, rst_n released first");
+        end else begin
+          check_status_exact(32'h0000_0011, "STATUS after both resets, reg_rst_n released first");
+        end
+        reg_write_value(ADDRESS_STATUS, 32'h11);
+        check_status_exact(32'h0000_0000, "STATUS after W1C of both sticky bits");
+        check_settings("after both resets");
+        short_symbol(round);
+      end
+    endtask
+
+    // rst_n alone sets core_reset, which a write of 1 clears only once the core is out of reset
+    task test_core_reset_alone();
+      reset_both_at_start();
+      check_status_exact(32'h0000_0010, "STATUS after the first resets, rst_n released first");
+      for (int round = 0; round < 4; round++) begin
+        @(posedge vif.reg_clk);
+        #(reg_period * (round + random_real(3)) / 4.0);
+        vif.rst_n = 1'b0;
+        if (round == 2) begin
+          reg_idle(6);
+          reg_write_value(ADDRESS_STATUS, 32'h01);
+          check_status(32'h0000_0001, 32'h0000_0011, "core_reset after W1C while rst_n is low");
+        end
+        #(clk_period * (8.0 + random_range(3, 0, 8 * round)));
+        vif.rst_n = 1'b1;
+        after_reset_access();
+        check_status_exact(round < 2 ? 32'h0000_0011 : 32'h0000_0001, "STATUS after a core reset alone");
+        reg_write_value(ADDRESS_STATUS, 32'h01);
+        check_status_exact(round < 2 ? 32'h0000_0010 : 32'h0000_0000, "STATUS after W1C of core_reset");
+        if (round == 1) begin
+          reg_write_value(ADDRESS_STATUS, 32'hFFFF_FFFE);
+          check_status_exact(32'h0000_0000, "STATUS after W1C of settings_lost");
+        end
+        short_symbol(round);
+      end
+    endtask
+
+    // Minimum core reset during the resend that follows a register reset
+    // The resend ran from the 6th to the 129th reg_clk edge after the release when measured on the RTL, and
+    // the core resets land inside it.
+    task test_core_reset_resend();
+      int landing [5] = '{8, 30, 60, 90, 120};
+      reset_both_at_start();
+      check_status_exact(32'h0000_0010, "STATUS after the first resets, rst_n released first");
+      reg_write_value(ADDRESS_STATUS, 32'h10);
+      source_rate = 100;
+      foreach (landing[n]) begin
+        reg_resets_expected = 1'b1;
+        @(posedge vif.reg_clk);
+        #(reg_period * random_real(3));
+        vif.reg_rst_n = 1'b0;
+        #(reg_period * (4.0 + random_real(3)));
+        vif.reg_rst_n = 1'b1;
+        repeat (landing[n]) @(posedge vif.reg_clk);
+        short_core_reset(reg_period * (n + random_real(3)) / 5.0);
+        after_reset_access();
+        reg_resets_expected = 1'b0;
+        check_status_exact(32'h0000_0011, $sformatf("STATUS after a minimum core reset %0d reg_clk cycles into the resend",
+                                                   landing[n]));
+        reg_write_value(ADDRESS_STATUS, 32'h11);
+        check_status_exact(32'h0000_0000, "STATUS after W1C of both sticky bits");
+        short_symbol(n);
+      end
+    endtask
+
+    // Minimum core reset as the announcement left over from both resets ends, rst_n released first
+    // The register file's core_down fell after the 8th reg_clk edge after the release of reg_rst_n when
+    // measured on the RTL. The core resets start in the cycle before that edge or in the one after it.
+    task test_core_reset_leftover();
+      reset_both_at_start();
+      check_status_exact(32'h0000_0010, "STATUS after the first resets, rst_n released first");
+      for (int round = 0; round < 6; round++) begin
+        reg_resets_expected = 1'b1;
+        @(posedge vif.clk);
+        #(clk_period * random_real(3));
+        vif.rst_n = 1'b0;
+        vif.reg_rst_n = 1'b0;
+        #(8.0 * clk_period);
+        vif.rst_n = 1'b1;
+        #(reg_period * (4.0 + random_real(3)) - 8.0 * clk_period);
+        vif.reg_rst_n = 1'b1;
+        repeat (7 + round % 2) @(posedge vif.reg_clk);
+        short_core_reset(reg_period * (round / 2 + random_real(3)) / 3.0);
+        after_reset_access();
+        reg_resets_expected = 1'b0;
+        check_status_exact(32'h0000_0011, $sformatf("STATUS after a minimum core reset from reg_clk edge %0d",
+                                                   7 + round % 2));
+        reg_write_value(ADDRESS_STATUS, 32'h01);
+        check_status_exact(32'h0000_0010, "STATUS after W1C of core_reset");
+        short_symbol(round);
+      end
+    endtask
+
+    // A second test in the same run starts from the bench's idle settings with its own random streams
+    task restart(string name);
+      tracker_on = 1'b0;
+      while (tracker_busy || reg_lock) begin
+        wait_reg_sample();
+      end
+      drop_plan();
+      source_rate = 0;
+      ready_mode = READY_ALWAYS;
+      ready_rate = 100;
+      ready_required = 1'b0;
+      window_open = 1'b0;
+      guard_twist = 1'b0;
+      stimulus_first = int'(RESET_OCCUPIED[11:0]);
+      stimulus_last = int'(RESET_OCCUPIED[27:16]);
+      wait_drained();
+      seed_streams(name);
+      $display("test %s seed %0d", name, seed);
+    endtask
+
+    task run_test(string name);
+      case (name)
         "workload": test_workload();
         "virus": test_virus();
         "backpressure": test_backpressure();
@@ -1011,8 +1188,26 @@ package bsc_tb_tests_pkg;
         "reset_symbol": test_reset_symbol();
         "reg_reset": test_reg_reset();
         "reset_both": test_reset_both();
-        default: fail($sformatf("unknown test %s", test_name));
+        "reset_order": test_reset_order();
+        "core_reset_alone": test_core_reset_alone();
+        "core_reset_resend": test_core_reset_resend();
+        "core_reset_leftover": test_core_reset_leftover();
+        default: fail($sformatf("unknown test %s", name));
       endcase
+    endtask
+
+    task run();
+      Reference::build();
+      check_arithmetic();
+      $display("test %s seed %0d clk %0.4f ns reg_clk phase %0.3f ns", test_name, seed, clk_period, reg_phase);
+      fork
+        run_tracker();
+      join_none
+      run_test(test_name);
+      if (next_test != "") begin
+        restart(next_test);
+        run_test(next_test);
+      end
       $display("checked %0d results, %0d lost to resets, %0d clk cycles", outputs_checked, outputs_dropped, cycle);
       if (outputs_checked == 0) begin
         fail("no result was checked");

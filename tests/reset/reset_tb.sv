@@ -1,6 +1,12 @@
 // Four-state reset testbench for the synthesized netlist of either level
 `timescale 1ps/1ps
 
+// The netlist has no packages, so the revision byte comes from the RTL's own. The path is from the
+// project root, where the flow runs the simulator.
+`ifdef RESET_LEVEL_TOP
+`include "rtl/bsc_revision_pkg.sv"
+`endif
+
 module reset_tb;
 
   localparam int CLK_HALF = 452;
@@ -27,6 +33,10 @@ module reset_tb;
   endtask
 
 `ifdef RESET_LEVEL_TOP
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h001;
+  localparam logic [31:0] BLOCK_ID = {24'h42_5343, bsc_revision_pkg::REVISION};
+
   wire fft_ready;
   wire layer_valid;
   wire reg_ack;
@@ -88,42 +98,71 @@ module reset_tb;
     end
   end
 
+  // One read; waited counts the reg_clk cycles to reg_ack
+  task automatic read_register(input logic [11:0] address, input string name, output logic [31:0] data,
+                               output int waited);
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_addr = address;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 200);
+    data = reg_rdata;
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    if (waited >= 200) begin
+      fail($sformatf("no reg_ack for a read of %s", name), 1'b1);
+      data = 'x;
+    end
+  endtask
+
+  // After both resets: the resend must end with fft_ready at 1, then ID and STATUS read exactly
+  task automatic check_after_resets(input string order, input logic [31:0] status_expected);
+    logic [31:0] id;
+    logic [31:0] status;
+    int id_waited;
+    int status_waited;
+    wait (rst_n && reg_rst_n);
+    while (ready_cycle < 0 && core_cycles_after < READY_LIMIT) @(posedge clk);
+    if (ready_cycle < 0) fail($sformatf("fft_ready still not 1 after %0d cycles", READY_LIMIT), 1'b1);
+    repeat (CHECK_CYCLES) @(posedge clk);
+    read_register(ADDRESS_ID, "ID", id, id_waited);
+    if (id !== BLOCK_ID) fail($sformatf("ID reads %h with %s, expected %h", id, order, BLOCK_ID), 1'b1);
+    read_register(ADDRESS_STATUS, "STATUS", status, status_waited);
+    if (status !== status_expected) begin
+      fail($sformatf("STATUS reads %h with %s, expected %h", status, order, status_expected), 1'b1);
+    end
+    repeat (8) @(posedge reg_clk);
+    $display("reset, %s: %s, %0d clk cycles checked after the core reset, ID %h and STATUS %h read in %0d and %0d reg_clk cycles",
+             order, ready_cycle < 0 ? "fft_ready never 1" : $sformatf("fft_ready 1 after %0d clk cycles", ready_cycle),
+             core_cycles_after, id, status, id_waited, status_waited);
+  endtask
+
   initial begin
     repeat (CORE_RESET_CYCLES) @(posedge clk);
     #(CLK_HALF) rst_n = 1'b1;
   end
 
   initial begin
-    logic [31:0] id;
-    int waited;
     repeat (REG_RESET_CYCLES) @(posedge reg_clk);
     #(REG_CLK_HALF) reg_rst_n = 1'b1;
+    check_after_resets("rst_n released first", 32'h0000_0010);
 
-    // The resend after the core reset must end with fft_ready at 1
-    wait (rst_n);
-    while (ready_cycle < 0 && core_cycles_after < READY_LIMIT) @(posedge clk);
-    if (ready_cycle < 0) fail($sformatf("fft_ready still not 1 after %0d cycles", READY_LIMIT), 1'b1);
-    repeat (CHECK_CYCLES) @(posedge clk);
-
-    // One read of ID shows that the register port completes an access
-    @(negedge reg_clk);
-    reg_req = 1'b1;
-    reg_addr = 12'h000;
-    waited = 0;
-    do begin
-      @(posedge reg_clk);
-      waited++;
-    end while (reg_ack !== 1'b1 && waited < 200);
-    id = reg_rdata;
-    @(negedge reg_clk);
-    reg_req = 1'b0;
-    if (waited >= 200) fail("no reg_ack for a read of ID", 1'b1);
-    else if (id !== 32'h42534301) fail($sformatf("ID reads %h", id), 1'b1);
-    repeat (8) @(posedge reg_clk);
-
-    $display("reset: %s, %0d clk cycles checked after the core reset, ID read in %0d reg_clk cycles",
-             ready_cycle < 0 ? "fft_ready never 1" : $sformatf("fft_ready 1 after %0d clk cycles", ready_cycle),
-             core_cycles_after, waited);
+    // Both resets again, with the core held for a further REG_RESET_CYCLES after reg_rst_n, so that
+    // STATUS.core_reset is set
+    @(negedge clk);
+    #(CLK_HALF / 2);
+    ready_cycle = -1;
+    core_cycles_after = 0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (REG_RESET_CYCLES) @(posedge reg_clk);
+    #(REG_CLK_HALF) reg_rst_n = 1'b1;
+    repeat (REG_RESET_CYCLES) @(posedge reg_clk);
+    #(REG_CLK_HALF) rst_n = 1'b1;
+    check_after_resets("reg_rst_n released first", 32'h0000_0011);
     finish();
   end
 
