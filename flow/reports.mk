@@ -122,7 +122,7 @@ layout-report-bad:
 SPARE_REPORT = $(PYTHON) flow/spare_report.py --lef $(LEFS)
 SPARE_DISTANCE_CHAIN := 20
 SPARE_DISTANCE_TOP := 25
-SPARE_REVISION = 0x$(shell sed -n "s/.*logic \[7:0\] REVISION = 8'h\([0-9A-Fa-f]*\);.*/\1/p" rtl/bsc_regfile.sv)
+SPARE_REVISION = 0x$(shell sed -n "s/.*logic \[7:0\] REVISION = 8'h\([0-9A-Fa-f]*\);.*/\1/p" rtl/bsc_revision_pkg.sv)
 
 .PHONY: spare-report picture-spares
 

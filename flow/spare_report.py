@@ -361,6 +361,10 @@ class Report:
         self.sites = sites
         self.failures = []
         self.failed_groups = set()
+        self.used = {}
+        self.used_groups = set()
+        self.new_nets = {}
+        self.other_changes = set()
 
     def fail(self, text, group=None):
         self.failures.append(text)
@@ -376,6 +380,7 @@ class Report:
     # Placement and cells against the list
     def check_members(self, spares, groups):
         self.members = defaultdict(dict)
+        self.listed = {}
         for row in spares:
             group, name, cell = row["group"], row["instance"], row["cell"]
             if group not in groups:
@@ -388,6 +393,7 @@ class Report:
             if not cell.startswith(GROUP_CELLS[suffix] + "_ASAP7_75t_"):
                 self.fail(f"{name}: listed as {cell}, a group's {suffix} is {GROUP_CELLS[suffix]}", group)
             self.members[group][suffix] = row
+            self.listed[name] = row
         for group in groups:
             for suffix in GROUP_CELLS:
                 if suffix not in self.members[group]:
@@ -418,6 +424,41 @@ class Report:
                     self.fail(f"{name}: no LEF view of {master}", group)
                     del self.present[name]
 
+    # Spares of the metal revision
+    def check_usage(self, used, changes):
+        for row in changes:
+            self.new_nets.setdefault(row["instance"], {})[row["pin"]] = row["new_net"]
+        for row in used:
+            name, group = row["instance"], row["group"]
+            if name in self.used:
+                self.fail(f"{name}: listed as used twice ({self.used[name]['gate']} and {row['gate']})", group)
+                continue
+            listed = self.listed.get(name)
+            if listed is None:
+                self.fail(f"{name}: listed as used ({row['gate']}), not in the spare list", group)
+                continue
+            self.used[name] = row
+            self.used_groups.add(listed["group"])
+            if group != listed["group"] or row["cell"] != listed["cell"]:
+                self.fail(f"{name}: listed as used as {row['cell']} in {group}, the spare list has "
+                          f"{listed['cell']} in {listed['group']}", listed["group"])
+            if name not in self.new_nets:
+                self.fail(f"{name}: listed as used ({row['gate']}), changes.csv changes none of its pins",
+                          listed["group"])
+                continue
+            master = self.layout.components.get(name, (None,))[0]
+            if master in self.masters:
+                for pin in sorted(set(self.new_nets[name]) - set(self.masters[master]["pins"])):
+                    self.fail(f"{name}/{pin}: in changes.csv, not a pin of {master}", listed["group"])
+        for name, pins in self.new_nets.items():
+            if name in self.used:
+                continue
+            if name in self.listed:
+                self.fail(f"{name}: changes.csv changes {', '.join(sorted(pins))}, but it is not listed as used",
+                          self.listed[name]["group"])
+            else:
+                self.other_changes.add(name)
+
     # Inputs, outputs and scan links
     def check_wiring(self):
         netlist = self.netlist
@@ -429,10 +470,19 @@ class Report:
                 if use in ("POWER", "GROUND"):
                     continue
                 net = netlist.pin_net.get((name, pin))
-                if direction == "INPUT":
+                if name in self.used and pin in self.new_nets.get(name, {}):
+                    self.check_changed(name, group, pin, net)
+                elif direction == "INPUT":
                     self.check_input(name, group, suffix, pin, net)
                 elif direction == "OUTPUT":
                     self.check_output(name, group, suffix, pin, net)
+
+    def check_changed(self, name, group, pin, net):
+        wanted = self.new_nets[name][pin]
+        wanted = None if wanted == "-" else wanted
+        if net != wanted:
+            self.fail(f"{name}/{pin}: on {f'net {net}' if net else 'no net'}, the metal revision gives "
+                      f"{f'net {wanted}' if wanted else 'no net'}", group)
 
     def check_input(self, name, group, suffix, pin, net):
         netlist = self.netlist
@@ -507,7 +557,8 @@ class Report:
                     self.fail(f"{group}: listed box ({', '.join(f'{v:.3f}' for v in listed)}) differs from "
                               f"its cells' box ({', '.join(f'{v:.3f}' for v in cells)})", group)
             self.boxes[group] = listed
-        self.complete = [g for g in groups if g not in self.failed_groups]
+        # A group that gave cells to the metal revision no longer offers its full set
+        self.complete = [g for g in groups if g not in self.failed_groups and g not in self.used_groups]
 
     def check_distance(self, limit):
         dbu = self.layout.dbu
@@ -548,8 +599,10 @@ class Report:
                          self.complete[which[line, column]], int(inside.sum()))
         largest, x, y, group, _ = self.distance
         if largest > limit:
+            used = f", groups with used spares left out ({', '.join(sorted(self.used_groups))})" \
+                if self.used_groups else ""
             self.fail(f"distance: {largest:.2f} um from ({x:.2f}, {y:.2f}) to the nearest complete group "
-                      f"({group}), above {limit:g} um")
+                      f"({group}), above {limit:g} um{used}")
 
     # Area
     def check_area(self):
@@ -635,8 +688,12 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--max-distance", type=float, required=True, metavar="UM")
     parser.add_argument("--revision", type=lambda text: int(text, 0), help="ID revision byte, such as 0x01")
+    parser.add_argument("--used", metavar="SPARES_USED_CSV", help="spares taken by a metal revision")
+    parser.add_argument("--changes", metavar="CHANGES_CSV", help="pin changes of that metal revision")
     parser.add_argument("--json", help="write the results here too")
     args = parser.parse_args()
+    if (args.used is None) != (args.changes is None):
+        parser.error("--used and --changes go together")
     if args.revision is not None and not 0 <= args.revision < 1 << REVISION_BITS:
         parser.error(f"--revision 0x{args.revision:x} does not fit in {REVISION_BITS} bits")
 
@@ -648,12 +705,17 @@ def main():
         groups = {row["group"]: row for row in group_rows}
         if len(groups) != len(group_rows):
             raise ParseError(f"{args.groups}: a group is listed twice")
+        if args.used:
+            used = read_list(args.used, ["instance", "cell", "group", "gate"])
+            changes = read_list(args.changes, ["instance", "cell", "pin", "old_net", "new_net"])
         masters, sites = read_lef(args.lef)
         layout = Layout(args.def_file)
         read_time = time.monotonic() - start
         netlist = Netlist(layout, masters)
         report = Report(layout, netlist, masters, sites)
         report.check_members(spares, groups)
+        if args.used:
+            report.check_usage(used, changes)
         report.check_wiring()
         report.check_groups(groups)
         report.check_distance(args.max_distance)
@@ -676,10 +738,23 @@ def main():
         print(f"spare_report: pins of unknown direction, taken as loads: "
               f"{', '.join(f'{m} ({n})' for m, n in sorted(netlist.unknown.items()))}")
 
+    if args.used:
+        print(f"spare_report: read {len(used)} used spares from {args.used} and {len(changes)} pin changes "
+              f"from {args.changes}")
+        if report.other_changes:
+            print(f"spare_report: changes.csv also names {len(report.other_changes)} cells that are not spares, "
+                  f"whose nets this report leaves unchecked")
+
     print("\nSpare cells in the layout")
     for master, count in sorted(report.spare_cells.items()):
         print(f"  {master:<24}{count:>6}")
     print(f"  {'total':<24}{sum(report.spare_cells.values()):>6}")
+
+    if args.used:
+        print(f"\nSpares used by the metal revision: {len(report.used)}")
+        for name, row in report.used.items():
+            pins = ", ".join(f"{pin} {net}" for pin, net in sorted(report.new_nets.get(name, {}).items()))
+            print(f"  {name:<20}{row['cell']:<24}gate {row['gate']:<12}{pins or 'no pin changes'}")
 
     print(f"\nGroups: {len(groups)}, complete {len(report.complete)}")
     for group, row in groups.items():
@@ -687,6 +762,7 @@ def main():
         clocks = ", ".join(sorted(report.clocks.get(group, []))) or "none"
         note = "" if clocks == row["clock"] else f" (listed {row['clock']})"
         state = "complete" if group in report.complete else "incomplete"
+        state += ", spares used" if group in report.used_groups else ""
         print(f"  {group}  ({x_lo:8.3f}, {y_lo:8.3f}) to ({x_hi:8.3f}, {y_hi:8.3f}) um  "
               f"clock {clocks}{note}  {state}")
 
@@ -731,6 +807,9 @@ def main():
             "cell_area_um2": report.cell_area, "spare_share": share,
             "revision": {"expected": args.revision, "wired": report.revision_value, "bits": report.revision}
             if args.revision is not None else None,
+            "used": {name: {"gate": row["gate"], "group": row["group"], "pins": report.new_nets.get(name, {})}
+                     for name, row in report.used.items()} if args.used else None,
+            "used_groups": sorted(report.used_groups),
             "failures": report.failures, "pass": not report.failures,
         }
         Path(args.json).write_text(json.dumps(summary, indent=1) + "\n")

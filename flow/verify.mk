@@ -85,6 +85,26 @@ spare-report-bad:
 
 CI_TARGETS += spare-report-bad
 
+# The same report with a metal revision's used spares and pin changes
+BAD_SPARES_USED := tests/cases/bad_spares_used
+
+.PHONY: spare-report-used-bad
+
+spare-report-used-bad:
+	@mkdir -p $(VERIFY); status=0; $(PYTHON) flow/spare_report.py --def $(BAD_SPARES_USED)/final.def \
+	    --spares $(BAD_SPARES_USED)/spares.csv --groups $(BAD_SPARES_USED)/spare_groups.csv --lef $(LEFS) \
+	    --max-distance 20 --used $(BAD_SPARES_USED)/spares_used.csv --changes $(BAD_SPARES_USED)/changes.csv \
+	    > $(VERIFY)/spare_report_used_bad.log || status=$$?; \
+	cat $(VERIFY)/spare_report_used_bad.log; \
+	if [ $$status -ne 1 ]; then echo "spare-report-used-bad: expected exit 1, got $$status"; exit 1; fi; \
+	while IFS= read -r line; do \
+	    grep -qF -- "$$line" $(VERIFY)/spare_report_used_bad.log \
+	        || { echo "spare-report-used-bad: missing: $$line"; exit 1; }; \
+	done < $(BAD_SPARES_USED)/expected.txt; \
+	echo "spare-report-used-bad: the report failed as expected"
+
+CI_TARGETS += spare-report-used-bad
+
 # Base layers
 # A metal-only revision must leave every layer below M1 as it was, so two GDS
 # files are compared on those layers (make base-compare A=a.gds B=b.gds, and
