@@ -27,7 +27,7 @@ cp -r "$stages" "$work/in/stages"
 # Job
 libs=$(printf "'%s', " $LIBS)
 sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|${libs%, }|" -e "s|@THREADS@|${THREADS:-8}|" \
-    tools/equiv_job.yaml > "$work/job.yaml"
+    "${EQUIV_JOB:-tools/equiv_job.yaml}" > "$work/job.yaml"
 
 cd "$work"
 $EQUIV --config job.yaml
