@@ -252,6 +252,8 @@ CI_TARGETS := ci-chain
 -include flow/eco/top.mk
 -include flow/eco/signoff.mk
 -include flow/mutants.mk
+-include flow/metal/metal.mk
+-include flow/bench_base.mk
 
 # Rewrites the run records' picture of the routed top
 .PHONY: picture-top
@@ -282,19 +284,30 @@ early-ci: $(CHAIN)/place.odb $(TOP)/place.odb $(SRAM_POWER_VIEW)
 
 ci: model-test bench-ci mutants-ci $(CI_TARGETS) early-ci
 
-# Both levels from a clean checkout to GDS, the whole sign-off of each level
-# one after the other (the partition first, since the top's levels check reads
-# its report), then the project's own scripts. A failing step stops it.
-.PHONY: signoff-top
+# Both levels of the current sources from a clean checkout to GDS, the whole
+# sign-off of each level one after the other (the partition first, since the
+# top's levels check reads its report), then the project's own scripts. This
+# is the flow of a release with new base layers; release 1.2.1 is a metal
+# revision, which make signoff builds.
+.PHONY: signoff-top signoff-layers
 # The committed IR sources must be the layout's bumps before the top is judged
 signoff-top: $(TOP)/final.gds $(CHAIN_ABSTRACT_VIEWS) check-top-sources signoff-chain $(SRAM_POWER_VIEW)
 	mkdir -p $(BUILD)/signoff
 	time signoff run signoff/bsc.toml --out $(BUILD)/signoff/bsc -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(BUILD)/signoff/bsc.log
 
-signoff: signoff-top signoff-top-eco scan-sim reset-sim power-estimate power-routed gated-clocks unit-power ir-maps combined-ir \
-    ir-maps-eco combined-ir-eco ir-eco-goals flat-timing flat-timing-eco vt-mix layout-report spare-report \
-    spare-report-bad base-compare-bad handoff
+signoff-layers: signoff-top signoff-top-eco scan-sim reset-sim power-estimate power-routed gated-clocks unit-power \
+    ir-maps combined-ir ir-maps-eco combined-ir-eco ir-eco-goals flat-timing flat-timing-eco vt-mix layout-report \
+    spare-report spare-report-bad base-compare-bad handoff
+
+# Release 1.2.1: release 1.2 built again from its commit, its partition signed
+# off frozen and after its ECO, the metal revision of its top signed off, and
+# the project's own scripts on the revision (flow/metal/metal.mk)
+signoff: signoff-metal equiv-metal equiv-metal-bad metal-base-check-bad scan-sim-metal reset-sim-metal \
+    reset-sim-metal-bad flat-timing-metal vt-mix-metal base-compare-metal base-compare-bad-metal mask-compare-metal \
+    mask-compare-metal-bad spare-report-metal \
+    spare-report-bad spare-report-used-bad power-routed-metal gated-clocks-metal ir-maps-metal combined-ir-metal \
+    bench-base handoff-metal
 
 clean-chain:
 	rm -rf $(CHAIN)

@@ -150,29 +150,46 @@ HANDOFF_IR_MAPS = $(foreach run,$(POWER_RUNS),$(foreach level,$(IR_LEVELS),$(for
 # out with HANDOFF_WITHOUT_SIGNOFF=1, which the manifest then states.
 HANDOFF_TIMING_REPORTS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(foreach check,setup hold,\
     $(HANDOFF_SIGNOFF)/$1/timing/$(mode)/$(corner)/$(check).rpt:$2/timing/$(mode)_$(corner)_$(check).rpt:$3)))
-HANDOFF_SIGNOFF_FILES = $(HANDOFF_SIGNOFF)/bsc_eco/report.json:bsc/signoff_report.json:signoff-top-eco \
-    $(HANDOFF_SIGNOFF)/bsc_chain_eco/report.json:bsc_chain/signoff_report.json:signoff-chain-eco \
-    $(call HANDOFF_TIMING_REPORTS,bsc_eco,bsc,signoff-top-eco) \
-    $(call HANDOFF_TIMING_REPORTS,bsc_chain_eco,bsc_chain,signoff-chain-eco)
+HANDOFF_TOP_SIGNOFF ?= bsc_eco:signoff-top-eco
+HANDOFF_CHAIN_SIGNOFF ?= bsc_chain_eco:signoff-chain-eco
+HANDOFF_SIGNOFF_FILES = \
+    $(HANDOFF_SIGNOFF)/$(word 1,$(subst :, ,$(HANDOFF_TOP_SIGNOFF)))/report.json:bsc/signoff_report.json:$(word 2,$(subst :, ,$(HANDOFF_TOP_SIGNOFF))) \
+    $(HANDOFF_SIGNOFF)/$(word 1,$(subst :, ,$(HANDOFF_CHAIN_SIGNOFF)))/report.json:bsc_chain/signoff_report.json:$(word 2,$(subst :, ,$(HANDOFF_CHAIN_SIGNOFF))) \
+    $(call HANDOFF_TIMING_REPORTS,$(word 1,$(subst :, ,$(HANDOFF_TOP_SIGNOFF))),bsc,$(word 2,$(subst :, ,$(HANDOFF_TOP_SIGNOFF)))) \
+    $(call HANDOFF_TIMING_REPORTS,$(word 1,$(subst :, ,$(HANDOFF_CHAIN_SIGNOFF))),bsc_chain,$(word 2,$(subst :, ,$(HANDOFF_CHAIN_SIGNOFF))))
+
+# Files of the levels' placement stages and reports, which a metal revision
+# takes from its base or its own runs
+HANDOFF_TOP_MOVED ?= $(HANDOFF_TOP)/moved_cells.txt:ir-eco-top
+HANDOFF_TOP_SPARES ?= $(TOP)/spares.csv:place-top
+HANDOFF_TOP_REVISION ?= $(TOP)/revision.csv:place-top
+HANDOFF_CHAIN_SPARES ?= $(CHAIN)/spares.csv:place-chain
+HANDOFF_LAYOUT_REPORTS ?= \
+    $(REPORTS)/layout_report.txt:reports/layout_report.txt:layout-report \
+    $(REPORTS)/vt_mix.txt:reports/vt_mix.txt:vt-mix \
+    $(REPORTS)/spare_report.txt:reports/spare_report.txt:spare-report
+HANDOFF_EXTRA ?=
 
 # SOURCE:DESTINATION:TARGET, where TARGET is the make target that builds
-# SOURCE, or checkout for a committed file
+# SOURCE, or checkout for a committed file. HANDOFF_ENTRY puts DESTINATION
+# into a SOURCE:TARGET pair.
+HANDOFF_ENTRY = $(word 1,$(subst :, ,$1)):$2:$(word 2,$(subst :, ,$1))
 HANDOFF_FILES = \
     $(HANDOFF_TOP)/final.gds:bsc/bsc.gds:ir-eco-top \
     $(HANDOFF_TOP)/final.v:bsc/bsc.v:ir-eco-top \
     $(HANDOFF_TOP)/final.spef:bsc/bsc.spef:ir-eco-top \
-    $(HANDOFF_TOP)/moved_cells.txt:bsc/eco_moved_cells.txt:ir-eco-top \
+    $(call HANDOFF_ENTRY,$(HANDOFF_TOP_MOVED),bsc/eco_moved_cells.txt) \
     $(foreach view,$(TOP_ABSTRACT_VIEWS),$(view):bsc/$(notdir $(view)):abstract-top) \
     flow/top/pin_order.txt:bsc/pin_order.txt:checkout \
-    $(TOP)/spares.csv:bsc/spares.csv:place-top \
-    $(TOP)/revision.csv:bsc/revision_ties.csv:place-top \
+    $(call HANDOFF_ENTRY,$(HANDOFF_TOP_SPARES),bsc/spares.csv) \
+    $(call HANDOFF_ENTRY,$(HANDOFF_TOP_REVISION),bsc/revision_ties.csv) \
     $(HANDOFF_CHAIN)/final.gds:bsc_chain/bsc_chain.gds:ir-eco-chain \
     $(HANDOFF_CHAIN)/final.v:bsc_chain/bsc_chain.v:ir-eco-chain \
     $(HANDOFF_CHAIN)/final.spef:bsc_chain/bsc_chain.spef:ir-eco-chain \
     $(HANDOFF_CHAIN)/moved_cells.txt:bsc_chain/eco_moved_cells.txt:ir-eco-chain \
     $(foreach view,$(HANDOFF_CHAIN_VIEWS),$(view):bsc_chain/$(notdir $(view)):abstract-chain-eco) \
     flow/chain/pin_order.txt:bsc_chain/pin_order.txt:checkout \
-    $(CHAIN)/spares.csv:bsc_chain/spares.csv:place-chain \
+    $(call HANDOFF_ENTRY,$(HANDOFF_CHAIN_SPARES),bsc_chain/spares.csv) \
     $(if $(HANDOFF_WITHOUT_SIGNOFF),,$(HANDOFF_SIGNOFF_FILES)) \
     $(foreach sdc,$(HANDOFF_SDC_CHAIN) $(HANDOFF_SDC_TOP),$(sdc):constraints/$(notdir $(sdc)):handoff-sdc) \
     $(HANDOFF_IR)/summary.txt:ir/summary.txt:ir-maps-eco \
@@ -180,9 +197,7 @@ HANDOFF_FILES = \
     $(foreach map,$(HANDOFF_IR_MAPS),$(HANDOFF_IR)/$(map):ir/$(map):ir-maps-eco) \
     $(HANDOFF_POWER)/summary.txt:power/summary.txt:power-routed \
     $(HANDOFF_REPORTS)/flat_timing.txt:reports/flat_timing.txt:flat-timing-eco \
-    $(REPORTS)/layout_report.txt:reports/layout_report.txt:layout-report \
-    $(REPORTS)/vt_mix.txt:reports/vt_mix.txt:vt-mix \
-    $(REPORTS)/spare_report.txt:reports/spare_report.txt:spare-report
+    $(HANDOFF_LAYOUT_REPORTS) $(HANDOFF_EXTRA)
 
 .PHONY: handoff handoff-bad
 
