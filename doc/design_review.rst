@@ -19,7 +19,12 @@ tied to one M6 pin only); the cases in H7 did not hold. Row P1 comes from
 a look at the routed power run after release 1.0, whose record said that
 the timer clocks every register whatever its clock gate does. Row P2 comes
 from the power by unit of release 1.0.1, which found the idle solver clocked
-in every cycle. Each
+in every cycle. Rows P3 and P4 come from the plan for metal-only revisions
+of release 1.2. Row P5 comes from a review of the register file after
+release 1.2, which read the interface's register, reset and solver-bus
+sections against the register file and its clock crossings and priced each
+fix as a metal-only change with release 1.2's spares; it found one mismatch
+and no bus hang that the interface does not already state. Each
 fix is now part of the specification (*Bolsena-BSC specification*) or of
 *Bolsena-BSC interface*.
 
@@ -438,4 +443,28 @@ covers the row. *Bolsena-BSC verification plan* describes both.
        and vias alone. The reset value stays 0x42534301.
      - bench runs that read the ID; ``make spare-report`` (revision wiring
        and value of both top databases); equivalence of the top's netlists
+       with the RTL
+   * - P5
+     - medium
+     - The review of the register file after release 1.2 (finding M1): both
+       resets low, ``rst_n`` released first, then ``reg_rst_n``. STATUS read
+       0x00000011 where the register table gives 0x00000010 and the Resets
+       text says core_reset stays clear. The core's reset flag, raised by
+       ``rst_n`` and cleared only by an acknowledge that the register reset
+       holds at 0, was still up when the register file left reset, and its
+       announcement set core_reset with no qualifier. A driver that checks
+       STATUS at boot took the boot as failed.
+     - core_reset is set by the announcement only while no decision after a
+       register reset and no resend is due, by the core seen held in reset,
+       or by a core found waiting for its resend. Three spare gates of the
+       group beside the register file carry it in metal, with the revision
+       byte moved to 0x02 (section Metal revision 0x02 of the
+       specification). A core reset shorter than one ``reg_clk`` cycle that
+       starts before the register file's synchronizer releases counts with
+       the register reset.
+     - bench runs ``reset_order``, ``core_reset_alone``,
+       ``core_reset_resend``, ``core_reset_leftover`` and the exact STATUS
+       checks after both resets, failing on release 1.2's RTL
+       (``make bench-base``); four-state reset simulation of the revised
+       netlist in both release orders; equivalence of the revised netlist
        with the RTL

@@ -136,6 +136,33 @@ checksums for them, and the manifest shows whether a rebuilt layout matches.
    * - ``reports/vt_mix.txt``
      - Share of each Vt at each level and in the whole block.
 
+``make handoff-metal`` takes the same set from a metal revision: the revised
+top, the base partition after its ECO, this build's sign-off runs of
+``bsc_metal`` and ``bsc_chain_eco``, and the revision's own power, IR and
+timing runs. Its differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``bsc/metal_changes.csv``
+     - Every pin that the revision moved: instance, cell, pin, old net and
+       new net (``-`` for none).
+   * - ``bsc/spares.csv``
+     - The base's spare list with a ``use`` column that names the revision
+       and gate of each spare it took.
+   * - ``bsc/revision_ties.csv``
+     - The ties with the driver that the revision gives each bit.
+   * - ``reports/base_compare.txt``
+     - The layers below M1 of the revised top and of the partition that it
+       carries, against the base's.
+   * - ``bsc/eco_moved_cells.txt``
+     - The base top's list, since the revision moves no cell.
+
+It holds no ``reports/layout_report.txt``: placement and the clock tree are
+the base's, whose report is the base release's.
+
 The view writer drops every exception given with ``-to``. The views therefore
 keep the combinational arc from ``reg_rst_n`` to ``reg_ack``, at least
 450 ps in the slow view of ``make abstract-top``, which the block's own
@@ -322,6 +349,11 @@ base-compare A=old.gds B=new.gds`` compares those layers of two GDS files and
 fails on any difference, so the chip can check a revised block against the
 base one before it replaces it. Software tells the revisions apart by
 ID[7:0], which is 0x01 for the base layers.
+
+Release 1.2.1 is the first metal revision (ID 0x42534302). It fixes
+STATUS.core_reset after both resets and changes M1 to M4 and V1 to V3 of the
+top only; the partition is release 1.2's. *Bolsena-BSC interface* lists
+each revision's change under Revisions.
 
 Instantiation
 =============

@@ -242,9 +242,9 @@ register file is their master copy and returns what software wrote.
    * - 0x000
      - ID
      - RO
-     - 0x42534301
-     - [31:8] block identifier 0x425343 ("BSC"), [7:0] revision (0x01 for
-       the base layers, set by metal in a metal revision)
+     - 0x42534302
+     - [31:8] block identifier 0x425343 ("BSC"), [7:0] revision (see
+       Revisions below)
    * - 0x001
      - STATUS
      - RO, W1C
@@ -327,9 +327,37 @@ counts as rejected in REJECT_COUNT and LAST_PASS.
 
 STATUS.core_reset is set whenever the core is in reset while the register
 file is out of reset, so after both resets it is set unless ``rst_n`` is
-released first. A commit and the resend after a register reset complete at a
-symbol boundary: while the FFT sends nothing, accesses that wait for them wait
-as long.
+released first. The register file is out of reset from the second ``reg_clk``
+edge after ``reg_rst_n`` rises, when its synchronizer releases. A core reset
+shorter than one ``reg_clk`` cycle that starts before that edge counts with
+the register reset and does not set core_reset. A commit and the resend after
+a register reset complete at a symbol boundary: while the FFT sends nothing,
+accesses that wait for them wait as long.
+
+Revisions
+~~~~~~~~~
+
+ID[7:0] tells the layouts apart. Its bits come from tie cells that metal
+alone can swap, so a metal revision changes it with the logic it fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - layers
+     - change
+   * - 0x42534301
+     - base layers (release 1.2)
+     - none
+   * - 0x42534302
+     - metal revision of the base layers (release 1.2.1)
+     - STATUS reads 0x00000010 after both resets with ``rst_n`` released
+       first, as the register table gives. Revision 0x01 read 0x00000011
+       there, because the core's reset announcement, still up when the
+       register file left reset, set core_reset.
+
+Software that checks STATUS against its reset value at boot should accept
+0x00000011 from revision 0x01 with ``rst_n`` released first.
 
 Meeting requests
 ~~~~~~~~~~~~~~~~

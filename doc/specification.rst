@@ -1139,8 +1139,8 @@ hand-off.
 Revision byte
 -------------
 
-ID[7:0] is the revision, 0x01 for the base layers, so the ID reads
-0x42534301. Each of the eight bits has its own tie-high and tie-low cell
+ID[7:0] is the revision, 0x01 for the base layers, so release 1.2 reads
+0x42534301 and the metal revision below 0x42534302. Each of the eight bits has its own tie-high and tie-low cell
 (module ``bsc_revision``), placed side by side where the placer put them
 beside the register file's read path, and fixed. The bit's net runs to the
 cell that gives its value and the other cell's output is open. A metal
@@ -1149,6 +1149,82 @@ changes M1 and the vias above it only. Synthesis keeps both cells of every
 bit and their nets as signals, so no constant is folded into the read
 logic, and layout holds them dont-touch. ``make spare-report`` checks each
 bit's wiring and the value that it gives against the RTL's.
+
+Metal revision 0x02
+-------------------
+
+The first metal revision fixes STATUS.core_reset after both resets (review
+row P5) on release 1.2's top after its IR ECO. The register file's set term
+for core_reset was the core's reset announcement ``core_down`` or a core
+found waiting for its resend. It is now
+
+.. code-block:: text
+
+   set = core_down & ~need_core_resend_q & ~need_decision_q
+       | core_held
+       | decide & status_resend_busy
+
+An announcement that is already up when the register file leaves reset
+arrives while ``need_decision_q`` is still set, and the one cycle later
+``need_core_resend_q`` is set until the announcement ends, so the
+announcement left over from a core reset that ended during the register
+reset sets nothing. A core reset that starts while the register file runs
+raises a new announcement with both flags clear, and one that the register
+file sees held (``core_held``) sets the bit whatever the announcement does.
+
+Every net of the new term already exists in release 1.2's top netlist. The
+old term, ``core_down | decide & status_resend_busy``, drives the A1 and B1
+pins of ``core_reset_q``'s OA331 gate. Since ``decide`` implies
+``~core_down``, the new term is the old one and'ed with
+``~core_down | ~need_core_resend_q & ~need_decision_q``, or'ed with
+``core_held``. Three spares of the group nearest the pins take it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - function
+     - inputs
+   * - ``AOI21x1``
+     - ``mask_n = ~(~ncr & ~nd | ~core_down)``
+     - the QN outputs of ``need_core_resend_q`` and ``need_decision_q``,
+       and the AND2 that gives ``~core_down``
+   * - ``INVx2``
+     - ``mask = ~mask_n``
+     - ``mask_n``
+   * - ``AO22x1``
+     - ``set = old & mask | core_held & core_held``
+     - the old term, ``mask`` and the inverter that gives ``core_held``
+
+The OA331's A1 and B1 move to ``set``. The old term keeps its other load, and
+no gate is freed. ``flow/metal/core_reset.txt`` lists the gates by the base
+netlist's driver pins. The revision byte becomes 0x02: bit 0 moves from its
+tie-high to its tie-low cell and bit 1 the other way, and the cell that each
+bit leaves is left open.
+
+The revision is a script on release 1.2's database, built again by
+``make`` from release 1.2's commit in the repository's history. The metal
+stages start only when the four GDS files of that build equal the release
+run's (``flow/metal/base_gds.sha256``). They then:
+
+#. rewire the spares and ties by the list above, on the base top's routed
+   database, and remove the wires of every net whose pins changed
+   (``flow/metal/patch.tcl``);
+#. route those nets on M2 to M4 in a copy of the layout where every other
+   net is a special net, its wires within 10 um of the changed pins kept as
+   fixed shapes and those of a net with a non-default rule widened by the
+   rule's extra spacing (``flow/metal/route.tcl``), since the router would
+   otherwise move neighbouring wires and clock trunks too;
+#. take the new wires into the patched DEF, and fail on any point outside
+   5 um of the changed pins or any layer above M4 (``flow/metal/splice.py``);
+#. check the rules of the whole layout, write the final database, netlist
+   and SPEF, and merge the GDS with the base partition after its ECO.
+
+No cell is added, removed, moved or resized, fill included, so the sign-off's
+``[frozen]`` table keeps placement, base layers and the clock tree of the
+base, and holds every layer from V4 up. The change list (instance, cell,
+pin, old and new net) and the spare list with the used spares named go into
+the hand-off.
 
 Workloads and power
 ===================

@@ -147,6 +147,38 @@ inside the design, and also runs in the simulator in four states.
        across the register crossing.
      - The crossing drops the pending request and recovers from every
        offset.
+   * - ``+then=reset_order`` (after ``reset_both``)
+     - Both resets low, released in each order.
+     - STATUS reads exactly 0x10 with ``rst_n`` released first and 0x11
+       with ``reg_rst_n`` first, and ID gives the revision of the
+       revision package (P5).
+   * - ``+then=core_reset_alone`` (after ``reset_phase``)
+     - ``rst_n`` alone while the register file runs, then a W1C of
+       core_reset.
+     - core_reset set by the reset and cleared by the write (P5).
+   * - ``+then=core_reset_resend`` (after ``reg_reset``)
+     - A minimum-width core reset (8 ``clk`` cycles) landing at several
+       points of the resend after a register reset.
+     - core_reset set each time (P5).
+   * - ``+then=core_reset_leftover`` (after ``reset_crossing``)
+     - Both resets, ``rst_n`` released first, then a minimum-width core
+       reset in the cycle before and after the leftover announcement ends,
+       then a W1C.
+     - core_reset set by the new reset and cleared by the write (P5).
+
+The sign-off allows twelve bench runs, so each ``+then`` test runs in the
+same simulation after the first test ends, from idle settings and with its
+own random streams; each also runs alone as ``+test=NAME``. The points where
+the core resets land are ``reg_clk`` edge counts after the release, measured
+once on the RTL (the resend runs from about edge 6 to edge 129, and the
+leftover announcement ends at edge 8). The bench does not check that a
+later RTL keeps those timings. ``make bench-base`` runs the four tests on
+release 1.2's RTL from the repository's history, where each must fail on a
+STATUS check. At the specified clocks the core's reset synchronizer
+stretches a minimum-width reset to 9 or 10 ``clk`` cycles, so ``core_held``
+almost always sees it: a copy of the register file without the
+announcement's term in the set passed every new test, so no run shows that
+term on its own.
 
 The workload run prints three figures, which the sign-off command holds to
 the goals of the specification:
