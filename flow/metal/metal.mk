@@ -232,17 +232,17 @@ base-compare-metal: metal
 # between the base top before and after its IR ECO, whose straps are on M5 and
 # above.
 METAL_MASKS := M1 M2 M3 M4 V1 V2 V3
-MASK_COMPARE = $(PYTHON) flow/metal/mask_compare.py --layer-map $(BASE_LAYER_MAP) --threads $(THREADS) \
-    --allow $(METAL_MASKS)
+MASK_COMPARE = $(PYTHON) flow/metal/mask_compare.py --layer-map $(BASE_LAYER_MAP) --threads $(THREADS)
 
 mask-compare-metal: metal
 	mkdir -p $(METAL_REPORTS)
-	$(MASK_COMPARE) $(METAL_BASE_TOP_ECO)/final.gds $(METAL)/final.gds | tee $(METAL_REPORTS)/mask_compare.txt
+	$(MASK_COMPARE) $(METAL_BASE_TOP_ECO)/final.gds $(METAL)/final.gds --allow $(METAL_MASKS) \
+	    | tee $(METAL_REPORTS)/mask_compare.txt
 
 mask-compare-metal-bad: metal-base-check
 	mkdir -p $(METAL_REPORTS)
 	@status=0; $(MASK_COMPARE) $(METAL_BASE_BUILD)/bsc/final.gds $(METAL_BASE_TOP_ECO)/final.gds \
-	    > $(METAL_REPORTS)/mask_compare_bad.txt 2>&1 || status=$$?; tail -2 $(METAL_REPORTS)/mask_compare_bad.txt; \
+	    --allow $(METAL_MASKS) > $(METAL_REPORTS)/mask_compare_bad.txt 2>&1 || status=$$?; tail -2 $(METAL_REPORTS)/mask_compare_bad.txt; \
 	if [ $$status -ne 1 ]; then echo "mask-compare-metal-bad: expected exit 1, got $$status"; exit 1; fi; \
 	grep -q '^FAIL .* M8 drawing: differs' $(METAL_REPORTS)/mask_compare_bad.txt || { \
 	    echo "mask-compare-metal-bad: missing: M8 drawing differs"; exit 1; }; \
