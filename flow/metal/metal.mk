@@ -76,7 +76,7 @@ metal-base-check: metal-base-eco
 
 # The check must fail on a base whose top is the frozen one in place of the
 # top after its ECO
-metal-base-check-bad:
+metal-base-check-bad: metal-base-check
 	@rm -rf $(METAL_BASE)/bad && mkdir -p $(METAL_BASE)/bad/bsc_eco
 	@for level in bsc_chain bsc bsc_chain_eco; do \
 	    mkdir -p $(METAL_BASE)/bad/$$level && ln -sf $(abspath $(METAL_BASE_BUILD))/$$level/final.gds \
