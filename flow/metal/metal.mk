@@ -277,7 +277,7 @@ METAL_POWER_LEVELS = POWER=$(METAL_POWER) POWER_ROUTED_CHAIN_NETLIST=$(abspath $
     POWER_ROUTED_CHAIN_SPEF=$(abspath $(METAL_BASE_CHAIN_ECO)/final.spef) \
     POWER_ROUTED_TOP_NETLIST=$(abspath $(METAL)/final.v) POWER_ROUTED_TOP_SPEF=$(abspath $(METAL)/final.spef) \
     POWER_SIGNOFF_REPORT=$(BUILD)/signoff/bsc_chain_eco/report.json
-METAL_IR_LEVELS = IR=$(METAL_IR) POWER_ROUTED=$(METAL_POWER)/routed \
+METAL_IR_LEVELS = IR=$(METAL_IR) $(METAL_POWER_LEVELS) \
     IR_CHAIN_DB=$(abspath $(METAL_BASE_CHAIN_ECO)/final.odb) IR_TOP_DB=$(abspath $(METAL)/final.odb) \
     IR_TOP_DEF=$(abspath $(METAL)/final.def)
 
