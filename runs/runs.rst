@@ -422,3 +422,33 @@ records beside this table give the paths, causes and fixes.
      - 0
      - SIGNOFF PASS for all four and every own script; routed power ratio 1.312; GDS and base layers equal to the working build's
      - ``release.rst``
+   * - metal revision 0x02, first route of the changed nets, held wires cut at 5 um
+     - ``bsc`` (revision)
+     - routing of 11 nets
+     - (not timed)
+     -
+     -
+     - 0
+     - 28 (all on held shapes cut at the window's edge)
+     - held wires taken out to 10 um, only violations on changed nets count
+     - ``metal.rst``
+   * - metal revision 0x02, whole-layout rule check
+     - ``bsc`` (revision)
+     - routing, splice, rule check
+     - +12.5 (flow, SS)
+     - 0
+     - +5.8 at FF (flow)
+     - 0
+     - 0, but a new wire inside a clock net's non-default spacing
+     - held wires of nets with a non-default rule widened by its spacing; warning gone
+     - ``metal.rst``
+   * - metal revision 0x02 in the working build of 04a0ec9
+     - ``bsc`` (revision), partition of release 1.2
+     - GDS, frozen check, own scripts
+     - +12.5 (flow, SS)
+     - 0
+     - +5.8 at FF (flow); +54.9 through the new term
+     - 0
+     - 0
+     - masks M2 to M4 and V1 to V3 changed; base layers equal; equivalent to the new RTL; routed power ratio 1.312
+     - ``metal.rst``

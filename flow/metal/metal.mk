@@ -167,7 +167,7 @@ METAL_IR := $(BUILD)/ir_metal
 
 .PHONY: equiv-metal equiv-metal-bad scan-sim-metal reset-sim-metal reset-sim-metal-bad flat-timing-metal \
     vt-mix-metal base-compare-metal spare-report-metal power-routed-metal gated-clocks-metal ir-maps-metal \
-    combined-ir-metal handoff-metal base-compare-bad-metal mask-compare-metal mask-compare-metal-bad
+    combined-ir-metal handoff-metal base-compare-bad-metal mask-compare-metal mask-compare-metal-bad picture-metal
 
 # Equivalence of the revised netlist with the new RTL, and of the base's
 # netlist, which must fail
@@ -319,3 +319,10 @@ handoff-metal: signoff-metal signoff-base-chain-eco flat-timing-metal vt-mix-met
 # The base-layer comparison must fail on the base partition with one cell moved
 base-compare-bad-metal: metal-base-layout
 	$(MAKE) --no-print-directory base-compare-bad CHAIN=$(METAL_BASE_CHAIN) BASE_BAD=$(METAL_REPORTS)/base_bad
+
+# Picture of the revision's window: M1 to M4 and V1 to V3, with every shape
+# that differs from the base outlined
+picture-metal: metal
+	QT_QPA_PLATFORM=offscreen $(PYTHON) flow/metal/patch_picture.py $(METAL_BASE_TOP_ECO)/final.gds $(METAL)/final.gds \
+	    --window $$(awk '{ printf "%.3f %.3f %.3f %.3f", $$1 / 1000, $$2 / 1000, $$3 / 1000, $$4 / 1000 }' \
+	        $(METAL)/window.txt) --width 1200 -o doc/pictures/bsc_metal_patch.png
