@@ -126,3 +126,9 @@ What is not covered
 - The base top's sign-off run in this flow is limited to its power and drop
   checks, which the ECO needs; release 1.2's run signed off that top in
   full.
+- The sign-off's ``cells_removed`` figure of ``bsc_metal`` is 2: the two tie
+  cells that the revision bits left carry no net, though they stay placed and
+  its placement and base-layer items find no change.
+- The new wires run up to 9.3 um to the spare group, on M3 and M4 over the
+  register file; the revision adds no buffer, and the slack through the new
+  term (+54.9 ps hold at FF) leaves it far from a limit.

@@ -1,6 +1,152 @@
 Release run from a clean checkout
 =================================
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is the metal revision 0x02 of release 1.2's top (run record
+*Metal revision 0x02 of the top*). ``make -j2 -k signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` builds release 1.2 again from
+0ff0a3d under ``build/base``, signs off its partition frozen and after its
+ECO, applies the revision to the top and signs it off, then runs the own
+scripts. Each run below started in a fresh clone beside the locked limits,
+with an empty ``build/`` and an empty home folder.
+
+.. list-table:: Release runs
+   :header-rows: 1
+
+   * - clone
+     - outcome
+   * - 40f587f, 20:32
+     - stopped after 4 minutes: the base check's bad case had no
+       dependency on the base build, ran first under ``-j2`` and read every
+       file as missing (fixed in 1f61d45)
+   * - 140f147, 20:38
+     - stopped at 31 minutes: the IR maps' sub-make looked for the current
+       sources' top layout, which a working run had just shown (fixed in
+       a2b0cd1)
+   * - a2b0cd1, 21:09
+     - failed at 22 minutes: a sign-off process of the run before survived
+       its stop and wrote into the new clone's ``build/base`` through the
+       ``build`` link, so the base top's run refused its folder
+   * - 96a4ec7, 21:36
+     - base GDS equal to release 1.2's, ``bsc_chain`` and ``bsc_chain_eco``
+       SIGNOFF PASS and every own script passed, but the kernel killed
+       ``bsc_metal``'s sign-off for lack of memory five minutes in, because
+       ``signoff run --release`` of three configurations had been started
+       beside the run. ``combined-ir-metal`` and ``handoff-metal`` were then
+       not made.
+   * - 96a4ec7, 23:00
+     - the release run: 93 min, exit 0, every target made
+
+In the fourth run the base's four GDS files matched release 1.2's
+checksums, and the revised top's GDS (``8c2d3f7eb431``) equals the working
+build's:
+
+.. code-block:: text
+
+   bsc_chain/final.gds: OK
+   bsc/final.gds: OK
+   bsc_chain_eco/final.gds: OK
+   bsc_eco/final.gds: OK
+   metal: the base's GDS equal release 1.2's
+   SIGNOFF PASS bsc_chain: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS bsc_chain_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   mask_compare: 48 layers compared, masks that differ: M2, M3, M4, V1, V2, V3
+   base_compare: PASS, all 13 base layers are identical
+   spare_report: PASS (0 failures, 55 of 56 groups complete) build/bsc_metal/final.def
+   flat timing: all runs read, no negative slack, flat clock spread within 30 ps
+   ratio virus_s4/workload_s4 1.312 (at least 1.20)
+   ir: every level is within its limit at virus power
+
+``signoff run --release`` on that clone's databases gave SIGNOFF PASS for
+``bsc_chain`` (29 passed) and ``bsc_chain_eco`` (30 passed), and on
+``bsc_metal`` every check passed but ``record``, since the killed run had
+written no row for it.
+
+The fifth run, of the same commit in a new clone, is the release run. It ran
+with nothing else beside it until its sign-off of ``bsc_metal`` had passed
+its mutants, and it made every target of ``make signoff``:
+
+.. list-table:: Sign-off in the release run
+   :header-rows: 1
+
+   * - configuration
+     - time
+     - verdict
+   * - ``bsc_chain`` (release 1.2's partition, frozen)
+     - 18 min 5 s
+     - SIGNOFF PASS, 28 passed
+   * - ``bsc`` (release 1.2's top, power and drop only)
+     - 8 min 56 s
+     - SIGNOFF PARTIAL, 2 passed, as intended
+   * - ``bsc_chain_eco`` (release 1.2's partition after its ECO)
+     - 18 min 36 s
+     - SIGNOFF PASS, 29 passed (frozen included)
+   * - ``bsc_metal`` (the revised top)
+     - 38 min 39 s
+     - SIGNOFF PASS, 30 passed (frozen and levels included)
+
+The top's configurations ``bsc`` and ``bsc_eco`` are release 1.2's and were
+signed off in its run. Here the base top's run is limited to its power and
+drop checks, which the top's IR ECO reads; its layers are checked by the GDS
+checksums and by ``bsc_metal``'s ``[frozen]`` table.
+
+.. list-table:: Figures of the release run
+   :header-rows: 1
+
+   * - figure
+     - ``bsc_chain_eco``
+     - ``bsc_metal``
+   * - setup slack at SS
+     - +37.2 ps
+     - +18.0 ps
+   * - hold slack at FF
+     - +8.2 ps
+     - +5.5 ps
+   * - IR drop at virus power (sign-off, worse rail)
+     - 0.162%
+     - 1.075%
+   * - ``[frozen]``
+     - 6 items (netlist and logic kept)
+     - 17 items; 0 cells added, moved or resized, 11 nets rerouted
+   * - mutants caught (all, control)
+     - 29 of 30, 17 of 20
+     - 28 of 30, 18 of 20
+
+The sign-off's ``cells_removed`` figure of ``bsc_metal`` is 2. They are the
+two tie cells that revision bits 0 and 1 left: they stay placed, and the
+placement and base-layer items find no change, but with their outputs open
+they carry no net. Flat timing gives +12.5 ps setup and +5.8 ps hold with a
+clk spread of 24.6 ps; the routed power is 79.88 and 104.83 mW (ratio
+1.312); the combined drop at 1.25 times virus power is 2.19% on VDD and
+1.84% on VSS (map figures, 1.31% and 1.38% for the sustained workload); the
+spare report passes with 55 of 56 groups complete and 24.11 um to the
+nearest complete group. ``make handoff-metal`` wrote 68 files.
+
+The GDS files of all five databases are the same in this run, the fourth
+run and the working build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - SHA-256 (first 12 digits)
+   * - ``bsc_chain`` (base)
+     - ``311f2d01e0bc``
+   * - ``bsc`` (base)
+     - ``7b92a84db1b3``
+   * - ``bsc_chain_eco`` (base)
+     - ``5ec51bff6785``
+   * - ``bsc_eco`` (base)
+     - ``bf1ebab69f25``
+   * - ``bsc_metal``
+     - ``8c2d3f7eb431``
+
+The first four are release 1.2's. ``signoff run --release`` on the release
+run's databases gave SIGNOFF PASS for ``bsc_chain`` (29 passed); the runs of
+``bsc_chain_eco`` and ``bsc_metal`` had not ended when this was written.
+
 Release 1.2
 -----------
 

@@ -452,3 +452,13 @@ records beside this table give the paths, causes and fixes.
      - 0
      - masks M2 to M4 and V1 to V3 changed; base layers equal; equivalent to the new RTL; routed power ratio 1.312
      - ``metal.rst``
+   * - release 1.2.1, ``make -j2 -k signoff`` of 96a4ec7 in a clean clone (the fifth start; see the record)
+     - release 1.2's partition and ECO, the revised top
+     - base rebuilt from 0ff0a3d, metal stages, whole sign-off of three configurations, own scripts
+     - +37.2 partition, +18.0 top; flat +12.5
+     - 0
+     - +8.2 partition, +5.5 top, flat +5.8 at FF
+     - 0
+     - 0
+     - SIGNOFF PASS for ``bsc_chain``, ``bsc_chain_eco`` and ``bsc_metal`` and every own script; base GDS equal to release 1.2's; masks M2 to M4 and V1 to V3 changed; power ratio 1.312; combined drop 2.19% / 1.84%
+     - ``release.rst``

@@ -61,3 +61,19 @@ bsc_eco,setup_slack_ns,0.017968
 bsc_eco,synth_cells,28179
 bsc_eco,timed_endpoints,32594
 bsc_eco,wire_length_um,454091
+bsc_metal,bench_commit_boundaries,2
+bsc_metal,bench_latency_cycles,13
+bsc_metal,bench_subcarriers_per_kcycle,1000
+bsc_metal,cell_area_um2,5867.69
+bsc_metal,core_area_um2,26100.1
+bsc_metal,die_area_um2,153590
+bsc_metal,excepted_endpoints,10514
+bsc_metal,exceptions,8
+bsc_metal,hold_slack_ns,0.005544
+bsc_metal,max_delays_ns,0.9
+bsc_metal,period_ns,0.9042
+bsc_metal,power_mw,156.92
+bsc_metal,setup_slack_ns,0.017968
+bsc_metal,synth_cells,28105
+bsc_metal,timed_endpoints,32594
+bsc_metal,wire_length_um,454168
