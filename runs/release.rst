@@ -144,8 +144,13 @@ run and the working build:
      - ``8c2d3f7eb431``
 
 The first four are release 1.2's. ``signoff run --release`` on the release
-run's databases gave SIGNOFF PASS for ``bsc_chain`` (29 passed); the runs of
-``bsc_chain_eco`` and ``bsc_metal`` had not ended when this was written.
+run's databases gave SIGNOFF PASS for ``bsc_chain`` (29 passed) and
+``bsc_chain_eco`` (30 passed). The run on ``bsc_metal``, started beside the
+release run's last stages with three jobs, had passed 26 checks (lock to
+gatesim, frozen, drop and slack among them) and was still in its mutants when
+the session's time ran out, so its verdict with the release bars is not on
+record. The fourth run's ``--release`` on the same databases passed every
+check but ``record``, which then had no row.
 
 Release 1.2
 -----------
