@@ -148,7 +148,7 @@ run's databases gave SIGNOFF PASS for ``bsc_chain`` (29 passed) and
 ``bsc_chain_eco`` (30 passed). The run on ``bsc_metal``, started beside the
 release run's last stages with three jobs, had passed 26 checks (lock to
 gatesim, frozen, drop and slack among them) and was still in its mutants when
-the session's time ran out, so its verdict with the release bars is not on
+work on the release stopped, so its verdict with the release bars is not on
 record. The fourth run's ``--release`` on the same databases passed every
 check but ``record``, which then had no row.
 
