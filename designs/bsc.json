@@ -73,7 +73,7 @@
     "plusargs": [
       "+test=workload",
       "+test=virus",
-      "+test=backpressure",
+      "+test=backpressure +then=reset_one_carrier",
       "+test=registers",
       "+test=solver",
       "+test=overrun",
@@ -82,7 +82,7 @@
       "+test=reset_symbol",
       "+test=reg_reset +then=core_reset_resend",
       "+test=reset_both +then=reset_order",
-      "+test=reset_both +seed=2"
+      "+test=reset_both +seed=2 +then=core_reset_then_reg_reset"
     ]
   },
   "spec": "doc/specification.rst",

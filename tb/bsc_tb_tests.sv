@@ -778,7 +778,9 @@ package bsc_tb_tests_pkg;
       reg_write_value(ADDRESS_PILOT_MASK, 32'h0000_000C);
       settle();
       source_rate = 100;
-      // The symbol after the reset turns carrier 1 a quarter turn against the captured carrier 0
+
+      // The pilot symbol after the reset is a quarter turn off the one the reset cuts, so a word or sum
+      // left from before the reset pulls its fit away from the channel
       for (int chain = 0; chain < CHAINS; chain++) begin
         set_profile(5, chain, 1000.0, 0.45 + 0.05 * chain, -0.0001 * chain);
       end
@@ -819,19 +821,16 @@ package bsc_tb_tests_pkg;
       check_counters("no pass over the partial symbol");
       check_status(32'h0000_0000, 32'h0000_0004, "solver_busy after the partial symbol");
 
-      // The partial symbol held carrier 1 only, so carrier 0 stays unsynchronized through the next pilot
-      // symbol and captures nothing. Its old words and sums disagree with carrier 1, and every chain fails.
+      // The partial symbol held carrier 1 only. The boundary after it synchronizes both carriers, so the
+      // next pilot symbol is captured on both and every chain commits the channel's ramp.
       finish_traffic();
-      if (pass_state[after + 1] != PASS_DONE || pass_accepted[after + 1] != 0) begin
-        fail($sformatf("the pass with carrier 0 unsynchronized accepted chains %08b", pass_accepted[after + 1]));
-      end
+      check_pass_ideal(after + 1, 5, "pass after a partial symbol of carrier 1");
       check_counters("after the pass");
 
       // The same with the carriers swapped
       // Carrier 1 is sent first and both resets fall in carrier 0, so the partial symbol holds carrier 0
-      // only. Carrier 1 then captures nothing in the next pilot symbol, whose carrier 0 is a quarter turn
-      // off the old carrier 1 words, and every chain fails again. Both resets are pulsed so that the
-      // counters start again from zero, and tag 2 carries pilots after them.
+      // only. Both resets are pulsed so that the counters start again from zero, and tag 2 carries pilots
+      // after them.
       plan_symbol(3, 0, SUBCARRIERS, 0, 0, ORDER_SEQUENTIAL, DATA_TYPICAL, PILOTS_CHANNEL, 5);
       plan_symbol(3, SUBCARRIERS, 0, 0, 0, ORDER_SEQUENTIAL, DATA_TYPICAL, PILOTS_CHANNEL, 5);
       plan_full(2, ORDER_ALTERNATE, DATA_TYPICAL, PILOTS_CHANNEL, 4);
@@ -862,10 +861,89 @@ package bsc_tb_tests_pkg;
       if (pass_state[after] != PASS_NONE) begin
         fail("bench expected a pass over the second partial symbol");
       end
-      if (pass_state[after + 1] != PASS_DONE || pass_accepted[after + 1] != 0) begin
-        fail($sformatf("the pass with carrier 1 unsynchronized accepted chains %08b", pass_accepted[after + 1]));
-      end
+      check_pass_ideal(after + 1, 4, "pass after a partial symbol of carrier 0");
       check_counters("after the second reset");
+    endtask
+
+    // Core reset that leaves one carrier's transfers, or a single transfer, in the partial symbol
+    // Each round ends tag 5 after its reset with the given bins of one carrier and nothing of the other,
+    // then sends the pilot symbol (tag 6 alone carries pilots) with clean ramps and two symbols after it.
+    // The last round puts a full symbol of tag 9 between the partial symbol and the pilot symbol.
+    task test_reset_one_carrier();
+      int carrier_left [4] = '{0, 1, 0, 1};
+      int bins_left [4] = '{25, 25, 1, 1};
+      int cut;
+      int ahead;
+      int pilot;
+      string what;
+      reset_both_at_start();
+      tracker_on = 1'b1;
+      reg_write_value(ADDRESS_STATUS, 32'h11);
+      reg_write_value(ADDRESS_PILOT_MASK, 32'h0000_0040);
+      stimulus_first = 0;
+      stimulus_last = SUBCARRIERS - 1;
+      settle();
+      source_rate = 100;
+      foreach (carrier_left[round]) begin
+        cut = SUBCARRIERS - bins_left[round];
+        what = $sformatf("carrier %0d alone in the partial symbol from bin %0d", carrier_left[round], cut);
+        if (round == 3) begin
+          what = {what, ", then a full symbol"};
+        end
+
+        // Clean ramps, 1,000 LSB of slope in the first round. The later rounds move off the earlier
+        // channels, so pilot words left in a bank from them do not fit.
+        for (int chain = 0; chain < CHAINS; chain++) begin
+          set_profile(round, chain, 1000.0, 0.1 * chain + 0.3 * round, (1000.0 - 900.0 * round) / 16777216.0);
+        end
+
+        // Tag 5 up to the cut, the rest of it after the reset, then the symbols after the partial one
+        // Only 100 bins go ahead of the cut. Tag 5 carries no pilots and the reset clears the core, so
+        // more of the symbol before the reset would leave nothing behind.
+        if (carrier_left[round] == 0) begin
+          plan_symbol(5, 100, 0, cut - 100, 0, ORDER_SEQUENTIAL, DATA_TYPICAL, PILOTS_NONE, 0);
+          plan_symbol(5, bins_left[round], 0, cut, 0, ORDER_SEQUENTIAL, DATA_TYPICAL, PILOTS_NONE, 0);
+        end else begin
+          plan_symbol(5, 0, 100, 0, cut - 100, ORDER_SEQUENTIAL, DATA_TYPICAL, PILOTS_NONE, 0);
+          plan_symbol(5, 0, bins_left[round], 0, cut, ORDER_SEQUENTIAL, DATA_TYPICAL, PILOTS_NONE, 0);
+        end
+        if (round == 3) begin
+          plan_full(9, ORDER_ALTERNATE, DATA_TYPICAL, PILOTS_NONE, 0);
+        end
+        plan_full(6, ORDER_ALTERNATE, DATA_TYPICAL, PILOTS_CHANNEL, round);
+        if (round == 0) begin
+          plan_full(7, ORDER_ALTERNATE, DATA_TYPICAL, PILOTS_NONE, 0);
+          plan_full(8, ORDER_ALTERNATE, DATA_TYPICAL, PILOTS_NONE, 0);
+        end else begin
+          plan_symbol(7, 200, 200, 0, 0, ORDER_ALTERNATE, DATA_TYPICAL, PILOTS_NONE, 0);
+        end
+        ahead = plan.size() - 1;
+
+        // rst_n falls just after the edge that takes the last bin before the cut, so the rest of tag 5
+        // waits for the reset to end
+        while (plan.size() > ahead) begin
+          wait_core_sample();
+        end
+        vif.rst_n = 1'b0;
+        #(8.0 * clk_period);
+        vif.rst_n = 1'b1;
+        pilot = symbol_index + (round == 3 ? 2 : 1);
+        finish_traffic();
+
+        // After the first round the pass ends while the FFT idles, and a short symbol shows its ramps.
+        // This keeps the run's time within the watchdog.
+        if (round != 0) begin
+          plan_symbol(8, 200, 200, 0, 0, ORDER_ALTERNATE, DATA_TYPICAL, PILOTS_NONE, 0);
+          finish_traffic();
+        end
+
+        if (expected_pass_count != 1) begin
+          fail($sformatf("%s: %0d passes after the core reset, expected one", what, expected_pass_count));
+        end
+        check_pass_ideal(pilot, round, what);
+        reg_idle(STATUS_LAG);
+        check_counters(what);
+      end
     endtask
 
     // reg_rst_n alone while the core runs, in the crossing of a weight write
@@ -1155,6 +1233,77 @@ package bsc_tb_tests_pkg;
       end
     endtask
 
+    // Register reset after a core reset, while the core's resend runs, and both resets with reg_rst_n
+    // falling just before rst_n rises. Each time the core reset ends before the register file leaves
+    // reset, so core_reset must stay clear.
+    // The core's resend ended at the 230th reg_clk edge after the release of rst_n when measured on the
+    // RTL in this test with no register reset. The register resets start from the 2nd edge to the 200th.
+    task test_core_reset_then_reg_reset();
+      int landing [4] = '{2, 30, 100, 200};
+      int tag;
+      real lead;
+      reset_both_at_start();
+      reg_write_value(ADDRESS_PILOT_MASK, 32'h0);
+      settle();
+
+      // Register reset into the resend, with traffic at full rate
+      // Tag 2 carries pilots again after each register reset, so the traffic keeps off it.
+      tag = 3;
+      foreach (landing[n]) begin
+        reg_write_value(ADDRESS_STATUS, 32'h11);
+        check_status_exact(32'h0000_0000, "STATUS cleared before the core reset");
+        source_rate = 100;
+        plan_symbol(tag, 1000, 1000, 0, 0, ORDER_ALTERNATE, DATA_FULL, PILOTS_NONE, 0);
+        plan_symbol(tag + 1, 100, 100, 0, 0, ORDER_ALTERNATE, DATA_FULL, PILOTS_NONE, 0);
+        while (plan.size() == 2 && plan_sent[0] + plan_sent[1] < 500) begin
+          wait_core_sample();
+        end
+        reg_resets_expected = 1'b1;
+        #(clk_period * random_real(3));
+        vif.rst_n = 1'b0;
+        #(8.0 * clk_period);
+        vif.rst_n = 1'b1;
+        repeat (landing[n]) @(posedge vif.reg_clk);
+        #(reg_period * random_real(3));
+        if (vif.fft_ready_sample !== 1'b0) begin
+          fail($sformatf("the core's resend had ended %0d reg_clk cycles after rst_n", landing[n]));
+        end
+        vif.reg_rst_n = 1'b0;
+        #(reg_period * (4.0 + random_real(3)));
+        vif.reg_rst_n = 1'b1;
+        after_reset_access();
+        reg_resets_expected = 1'b0;
+        check_status_exact(32'h0000_0010, $sformatf("STATUS after a register reset %0d reg_clk cycles into the core's resend",
+                                                   landing[n]));
+        reg_write_value(ADDRESS_STATUS, 32'h10);
+        check_status_exact(32'h0000_0000, "STATUS after W1C of settings_lost");
+        short_symbol(tag + 2);
+        tag = tag + 3;
+      end
+
+      // Both resets, reg_rst_n falling 0.6 to 3 ns before rst_n rises, at random phases of reg_clk
+      // The register file has taken the core reset just before its own reset begins.
+      for (int round = 0; round < 16; round++) begin
+        lead = 0.6 + 2.4 * random_real(3);
+        reg_resets_expected = 1'b1;
+        @(posedge vif.reg_clk);
+        #(reg_period * random_real(3));
+        vif.rst_n = 1'b0;
+        #(clk_period * random_range(3, 60, 200) - lead);
+        vif.reg_rst_n = 1'b0;
+        #(lead);
+        vif.rst_n = 1'b1;
+        #(60.0 + 50.0 * random_real(3));
+        vif.reg_rst_n = 1'b1;
+        after_reset_access();
+        reg_resets_expected = 1'b0;
+        check_status_exact(32'h0000_0010, "STATUS after both resets, reg_rst_n falling just before rst_n rises");
+        reg_write_value(ADDRESS_STATUS, 32'h10);
+        check_status_exact(32'h0000_0000, "STATUS after W1C of settings_lost");
+        short_symbol(round);
+      end
+    endtask
+
     // A second test in the same run starts from the bench's idle settings with its own random streams
     task restart(string name);
       tracker_on = 1'b0;
@@ -1186,12 +1335,14 @@ package bsc_tb_tests_pkg;
         "reset_phase": test_reset_phase();
         "reset_crossing": test_reset_crossing();
         "reset_symbol": test_reset_symbol();
+        "reset_one_carrier": test_reset_one_carrier();
         "reg_reset": test_reg_reset();
         "reset_both": test_reset_both();
         "reset_order": test_reset_order();
         "core_reset_alone": test_core_reset_alone();
         "core_reset_resend": test_core_reset_resend();
         "core_reset_leftover": test_core_reset_leftover();
+        "core_reset_then_reg_reset": test_core_reset_then_reg_reset();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
