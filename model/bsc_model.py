@@ -804,6 +804,10 @@ class Block:
         complete_pilots = self.symbol_pilots and all(self.started)
         self.events.append(Event("boundary", index, self.cycle, tag=tag))
 
+        # The first change of tag after a reset synchronizes both carriers,
+        # also one that had no transfer in the partial symbol
+        self.carrier_tag = [self.tag if known is None else known for known in self.carrier_tag]
+
         if self.solver is not None:
             self.overrun_count += 1
             self.solver = None

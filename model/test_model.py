@@ -353,6 +353,34 @@ def test_block_core_reset_partial_symbol(symbols):
     assert not block.read(model.ADDRESS_STATUS) & 0x1
 
 
+@pytest.mark.parametrize("partial", ["carrier 0", "carrier 1", "one transfer", "one then idle symbol"])
+def test_block_core_reset_one_carrier(partial):
+    # After a core reset the partial symbol holds one carrier only, and the
+    # next pilot symbol must still be captured on both
+    clean = [ch.ChainChannel(slope=1000 / model.PHASE_MOD, phase=0.1 * c, amplitude=1000)
+             for c in range(model.CHAINS)]
+    channel = ch.Channel(clean, seed=3)
+    pilot_tag = 6
+    tags = [9, pilot_tag, 10, 11] if partial != "one then idle symbol" else [9, 12, pilot_tag, 10, 11]
+    data, tag, carrier = ch.stream(channel, tags, pilot_mask=1 << pilot_tag, order="sequential")
+    first = np.flatnonzero(tag == 9)
+    kept_carrier, count = {"carrier 0": (0, 25), "carrier 1": (1, 25), "one transfer": (0, 1),
+                           "one then idle symbol": (1, 1)}[partial]
+    keep = first[carrier[first] == kept_carrier][-count:]
+    rest = np.flatnonzero(tag != 9)
+    order = np.concatenate([keep, rest])
+
+    block = model.Block()
+    block.write(model.ADDRESS_PILOT_MASK, 1 << pilot_tag)
+    block.reset_core()
+    _, events = block.feed(data[order], tag[order], carrier[order])
+    done = events_of(events, "pass_done")
+    assert len(done) == 1
+    assert done[0].detail["accepted"] == 0xFF
+    for chain, ramp in enumerate(done[0].detail["ramps"]):
+        assert_ramp_near(ramp, clean[chain].ideal_ramp())
+
+
 def test_block_pilot_mask_next_boundary(symbols):
     tags, (data, tag, carrier) = symbols
     block = model.Block()
