@@ -2,8 +2,8 @@
 // A symbol boundary is the first transfer whose tag differs from the previous
 // transfer's, and each carrier counts its index k from its own first transfer
 // with the new tag. The pilot mask is sampled at the boundary, where the pilot
-// bank also toggles. After a reset the tags are unknown, so a carrier captures
-// pilots only from the first symbol in which it has seen its tag change.
+// bank also toggles. After a reset the tag is unknown, so the partial symbol
+// captures nothing, and the first change of tag synchronizes both carriers.
 module bsc_chain_input
   import bsc_pkg::*;
 (
@@ -39,7 +39,6 @@ module bsc_chain_input
   logic [1:0]  restart_pending_next;
   logic [11:0] count [2];
   logic [11:0] index_next;
-  logic [1:0]  carrier_seen;
   logic        symbol_capture;
   logic        symbol_capture_now;
   logic [1:0]  carrier_capture;
@@ -124,7 +123,7 @@ module bsc_chain_input
 
   // Pilot capture, decided at each boundary and taken up by each carrier at its restart
   assign symbol_capture_now = boundary ? pilot_mask[symbol_s2] : symbol_capture;
-  assign capture_next = restart ? symbol_capture_now & carrier_seen[carrier_s2] : carrier_capture[carrier_s2];
+  assign capture_next = restart ? symbol_capture_now : carrier_capture[carrier_s2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,12 +137,10 @@ module bsc_chain_input
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      carrier_seen <= 2'b00;
       carrier_capture <= 2'b00;
       capture_s3 <= 1'b0;
     end else begin
       if (valid_s2) begin
-        carrier_seen[carrier_s2] <= 1'b1;
         carrier_capture[carrier_s2] <= capture_next;
       end
       capture_s3 <= valid_s2 & capture_next;

@@ -490,16 +490,14 @@ module bsc_regfile
   assign status_clear = host_local & reg_write & (reg_addr == ADDR_STATUS);
 
   // core_reset records a core reset seen while the register file is out of
-  // reset: the core held in reset, an announcement that starts while no
-  // other is open, or a core found waiting for its resend after a register
-  // reset. An announcement that is already up when the register file leaves
-  // reset (need_decision_q still set) belongs to a core reset that ended
-  // while the register file was in reset, and one that overlaps the
-  // announcement before it (need_core_resend_q set) adds nothing. Gates in
-  // this clock domain only, between existing nets, so that spare cells can
-  // carry the change in metal.
-  assign core_reset_set = (core_down & ~need_core_resend_q & ~need_decision_q) | core_held
-                        | (decide & status_resend_busy);
+  // reset: the core held in reset, or an announcement that starts while no
+  // other is open. An announcement that is already up when the register file
+  // leaves reset (need_decision_q still set) belongs to a core reset that
+  // ended while the register file was in reset, and one that overlaps the
+  // announcement before it (need_core_resend_q set) adds nothing. A core
+  // found still waiting for its resend sets nothing either, since its reset
+  // ended before the register file left reset.
+  assign core_reset_set = (core_down & ~need_core_resend_q & ~need_decision_q) | core_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
