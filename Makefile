@@ -24,6 +24,9 @@ LIBS_SS := $(foreach vt,$(VTS),$(foreach group,$(LIB_GROUPS),$(KIT_LIB)/asap7sc7
     $(KIT_LIB)/fakeram_256x64.lib
 LIBS_FF := $(subst _SS_,_FF_,$(LIBS_SS))
 LIBS_TT := $(subst _SS_,_TT_,$(LIBS_SS))
+
+# Power and IR drop at the slow corner, where the specification sets its targets
+LIBS_POWER := $(LIBS_SS)
 LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/fakeram_256x64.lef
 

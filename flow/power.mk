@@ -1,5 +1,5 @@
 # Power estimate of the sustained workload and the power virus on the
-# synthesized netlists, at the typical corner
+# synthesized netlists, at the slow corner
 
 POWER := $(BUILD)/power
 
@@ -69,10 +69,10 @@ $(POWER)/%.saif: $(POWER)/%.vcd flow/power/activity.py flow/netlist_ports.py $(P
 	    --netlist $(CHAIN_TOP)=$(POWER_CHAIN_NETLIST) --netlist $(TOP_NAME)=$(POWER_TOP_NETLIST) --top $(TOP_NAME) \
 	    --scope $(POWER_SCOPE) --saif $@ --pins $(POWER)/$*_pins.txt --summary $(POWER)/$*_activity.json
 
-# Power at the typical corner. Most of the time goes into the tool's power
+# Power at the slow corner. Most of the time goes into the tool's power
 # report, about seven minutes for each run.
 $(POWER)/%_power.log: $(POWER)/%.saif flow/power/estimate.tcl flow/power/gated_clocks.tcl $(TOP_SDC) $(POWER_NETLISTS)
-	LIBS="$(LIBS_TT)" NETLISTS="$(POWER_NETLISTS)" TOP=$(TOP_NAME) SDC=$(TOP_SDC) SAIF=$< SCOPE=$(POWER_SCOPE) \
+	LIBS="$(LIBS_POWER)" NETLISTS="$(POWER_NETLISTS)" TOP=$(TOP_NAME) SDC=$(TOP_SDC) SAIF=$< SCOPE=$(POWER_SCOPE) \
 	    PINS=$(POWER)/$*_pins.txt MIN_SHARE=$(POWER_MIN_SHARE) INPUT_ACTIVITY=$(POWER_INPUT_ACTIVITY) \
 	    SRAM_CELL=fakeram_256x64 GATED_CLOCKS=$(POWER)/$*_gated.txt CLOCK_SLEW=$(TOP_MAX_SLEW) \
 	    sta -no_splash -threads $(POWER_THREADS) -exit flow/power/estimate.tcl 2>&1 \
@@ -209,7 +209,7 @@ $(POWER_ROUTED_REPORTS): private THREADS := $(POWER_THREADS)
 $(POWER_ROUTED_REPORTS): $(POWER_ROUTED)/%_power.log: $(POWER_GATE)/%.saif flow/power/routed.tcl \
     flow/power/gated_clocks.tcl $(TOP_SDC) $(POWER_ROUTED_VIEWS)
 	mkdir -p $(@D)
-	LIBS="$(LIBS_TT)" CHAIN_NETLIST=$(POWER_ROUTED_CHAIN_NETLIST) CHAIN_SPEF=$(POWER_ROUTED_CHAIN_SPEF) \
+	LIBS="$(LIBS_POWER)" CHAIN_NETLIST=$(POWER_ROUTED_CHAIN_NETLIST) CHAIN_SPEF=$(POWER_ROUTED_CHAIN_SPEF) \
 	    TOP_NETLIST=$(POWER_ROUTED_TOP_NETLIST) TOP_SPEF=$(POWER_ROUTED_TOP_SPEF) TOP=$(TOP_NAME) SDC=$(TOP_SDC) \
 	    PARTITIONS="$(foreach index,$(shell seq 0 $$(($(POWER_PARTITIONS) - 1))),u_chain$(index))" \
 	    SAIF=$< SCOPE=$(POWER_SCOPE) MIN_SHARE=$(POWER_MIN_SHARE) INPUT_ACTIVITY=$(POWER_INPUT_ACTIVITY) \
@@ -394,7 +394,7 @@ IR_TOP_DEF = $(abspath $(TOP)/final.def)
 
 # Supply, the SRAM budget and the drop limits at virus power, from the
 # specification
-IR_SUPPLY := 0.7
+IR_SUPPLY := 0.63
 IR_SRAM_POWER := 2.5e-3
 IR_LIMIT_CHAIN := 0.004
 IR_LIMIT_TOP := 0.02
@@ -405,7 +405,7 @@ IR_LIMIT_TOP := 0.02
 IR_M8_RESISTANCE := 8.44656e-3
 IR_M9_RESISTANCE := 8.89465e-3
 
-IR_ENV = LIBS="$(LIBS_TT)" RC_SCRIPT=$(KIT_DIR)/setRC.tcl M8_RESISTANCE=$(IR_M8_RESISTANCE) \
+IR_ENV = LIBS="$(LIBS_POWER)" RC_SCRIPT=$(KIT_DIR)/setRC.tcl M8_RESISTANCE=$(IR_M8_RESISTANCE) \
     M9_RESISTANCE=$(IR_M9_RESISTANCE) SUPPLY=$(IR_SUPPLY) PIN_LAYER=M6
 IR_INPUTS = $(PYTHON) flow/power/ir_inputs.py --sram-cell fakeram_256x64 --sram-power $(IR_SRAM_POWER) \
     --supply $(IR_SUPPLY)

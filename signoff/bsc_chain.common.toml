@@ -49,3 +49,4 @@ reason = "scan flops are swapped in after the floorplan, stitched after global p
 
 [power]
 workload = "test=virus"
+corner = "SS"

@@ -35,7 +35,7 @@ CHAIN_ECO_LATENCY_LIMIT := 0.3
 CHAIN_ECO_SPREAD_MARGIN := 1.0
 
 CHAIN_ECO_SCRIPTS := flow/eco/chain_eco.tcl flow/eco/chain_clock.tcl flow/chain/corners.tcl flow/chain/checks.tcl
-CHAIN_ECO_IR_ENV = LIBS="$(LIBS_TT)" RC_SCRIPT=$(KIT_DIR)/setRC.tcl M8_RESISTANCE=$(IR_M8_RESISTANCE) \
+CHAIN_ECO_IR_ENV = LIBS="$(LIBS_POWER)" RC_SCRIPT=$(KIT_DIR)/setRC.tcl M8_RESISTANCE=$(IR_M8_RESISTANCE) \
     M9_RESISTANCE=$(IR_M9_RESISTANCE) SUPPLY=$(IR_SUPPLY) PIN_LAYER=M6 LEVEL=chain
 
 # Share of the frozen worst drop that the ECO must take off on the worst rail

@@ -34,7 +34,7 @@ TOP_ECO_IR_REDUCTION := 0.2
 # The sign-off takes 0.401 ohm per square on M7 to M9, which is the kit's M7
 # rule. The estimate gives M8 and M9 the same, at their 0.040 um minimum
 # width (kohm per um).
-TOP_ECO_IR_ENV = LIBS="$(LIBS_TT)" RC_SCRIPT=$(KIT_DIR)/setRC.tcl M8_RESISTANCE=1.0025e-2 \
+TOP_ECO_IR_ENV = LIBS="$(LIBS_POWER)" RC_SCRIPT=$(KIT_DIR)/setRC.tcl M8_RESISTANCE=1.0025e-2 \
     M9_RESISTANCE=1.0025e-2 SUPPLY=$(IR_SUPPLY) PARTITION_CELL=bsc_chain
 TOP_ECO_IR_INPUTS = $(PYTHON) flow/eco/top_ir.py inputs --instances $(TOP_ECO_POWER) \
     --partition-report $(TOP_ECO_CHAIN_REPORT) --config $(TOP_SIGNOFF) --supply $(IR_SUPPLY)

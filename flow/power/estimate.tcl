@@ -1,4 +1,4 @@
-# Power of the synthesized block for one workload, at the typical corner
+# Power of the synthesized block for one workload, at the slow corner
 
 foreach lib $::env(LIBS) {
     read_liberty $lib

@@ -1,4 +1,4 @@
-# Power of the routed block for one workload, at the typical corner
+# Power of the routed block for one workload, at the slow corner
 
 foreach lef $::env(LEFS) {
     read_lef $lef
