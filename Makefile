@@ -27,6 +27,7 @@ LIBS_TT := $(subst _SS_,_TT_,$(LIBS_SS))
 
 # Power and IR drop at the slow corner, where the specification sets its targets
 LIBS_POWER := $(LIBS_SS)
+
 LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/fakeram_256x64.lef
 
@@ -255,7 +256,6 @@ CI_TARGETS := ci-chain
 -include flow/eco/top.mk
 -include flow/eco/signoff.mk
 -include flow/mutants.mk
--include flow/metal/metal.mk
 -include flow/bench_base.mk
 
 # Rewrites the run records' picture of the routed top
@@ -287,30 +287,34 @@ early-ci: $(CHAIN)/place.odb $(TOP)/place.odb $(SRAM_POWER_VIEW)
 
 ci: model-test bench-ci mutants-ci $(CI_TARGETS) early-ci
 
-# Both levels of the current sources from a clean checkout to GDS, the whole
-# sign-off of each level one after the other (the partition first, since the
-# top's levels check reads its report), then the project's own scripts. This
-# is the flow of a release with new base layers; release 1.2.1 is a metal
-# revision, which make signoff builds.
-.PHONY: signoff-top signoff-layers
+# Both levels from a clean checkout to GDS, the whole sign-off of each level,
+# both IR hot-spot ECOs and their sign-off, then the project's own scripts.
+# The stages read reports that a sign-off run writes, so they go in phases:
+# the partition first (the top's levels check and the partition's ECO read its
+# report), then the frozen top beside the partition's ECO, then the top's ECO.
+# A phase that fails does not stop the next, and the target fails at the end.
+# The sign-off targets are phony, so each later phase marks the earlier ones
+# done with -o.
+.PHONY: signoff-top
 # The committed IR sources must be the layout's bumps before the top is judged
 signoff-top: $(TOP)/final.gds $(CHAIN_ABSTRACT_VIEWS) check-top-sources signoff-chain $(SRAM_POWER_VIEW)
 	mkdir -p $(BUILD)/signoff
 	time signoff run signoff/bsc.toml --out $(BUILD)/signoff/bsc -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(BUILD)/signoff/bsc.log
 
-signoff-layers: signoff-top signoff-top-eco scan-sim reset-sim power-estimate power-routed gated-clocks unit-power \
-    ir-maps combined-ir ir-maps-eco combined-ir-eco ir-eco-goals flat-timing flat-timing-eco vt-mix layout-report \
-    spare-report spare-report-bad base-compare-bad handoff
+SIGNOFF_SCRIPTS := scan-sim reset-sim power-estimate power-routed gated-clocks unit-power ir-maps combined-ir \
+    ir-maps-eco combined-ir-eco ir-eco-goals flat-timing flat-timing-eco vt-mix layout-report spare-report \
+    spare-report-bad base-compare-bad bench-base handoff
+SIGNOFF_DONE := -o signoff-chain -o signoff-top -o signoff-chain-eco
 
-# Release 1.2.1: release 1.2 built again from its commit, its partition signed
-# off frozen and after its ECO, the metal revision of its top signed off, and
-# the project's own scripts on the revision (flow/metal/metal.mk)
-signoff: signoff-metal equiv-metal equiv-metal-bad metal-base-check-bad scan-sim-metal reset-sim-metal \
-    reset-sim-metal-bad flat-timing-metal vt-mix-metal base-compare-metal base-compare-bad-metal mask-compare-metal \
-    mask-compare-metal-bad spare-report-metal \
-    spare-report-bad spare-report-used-bad power-routed-metal gated-clocks-metal ir-maps-metal combined-ir-metal \
-    bench-base handoff-metal
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-chain || status=1; \
+	$(MAKE) --no-print-directory -o signoff-chain signoff-top signoff-chain-eco || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_DONE) signoff-top-eco || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_DONE) -o signoff-top-eco $(SIGNOFF_SCRIPTS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a phase failed, see above"; fi; \
+	exit $$status
 
 clean-chain:
 	rm -rf $(CHAIN)

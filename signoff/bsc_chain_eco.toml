@@ -2,20 +2,15 @@
 include = ["signoff/bsc_chain.limits.toml", "signoff/bsc_chain.common.toml"]
 design = "designs/bsc_chain.json"
 
-# The metal revision signs off release 1.2's partition, rebuilt from its own
-# commit: -D layout=build/base/src/build
-[vars]
-layout = "build"
-
 [files]
-synth = "$layout/bsc_chain/synth/bsc_chain.v"
-def = "$layout/bsc_chain_eco/final.def"
-gds = "$layout/bsc_chain_eco/final.gds"
+synth = "build/bsc_chain/synth/bsc_chain.v"
+def = "build/bsc_chain_eco/final.def"
+gds = "build/bsc_chain_eco/final.gds"
 
 # Placement is left out, because the ECO moves clock leaf buffers
 # (build/bsc_chain_eco/moved_cells.txt lists them)
 [frozen]
-start = "$layout/bsc_chain/final.def"
+start = "build/bsc_chain/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "netlist", "logic"]
 reason = "the ECO adds grid straps and vias and moves clock leaf buffers into free sites, on the frozen routed database"
 
