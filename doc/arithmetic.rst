@@ -30,7 +30,7 @@ Pilot derotation and storage
 For input ``x = I + jQ`` (12 bits each) at a pilot, the derotated pilot is
 ``d = x * conj(p)``::
 
-    d_i = a*I + b*Q          (14 bits: -4,094 to 4,096)
+    d_i = a*I + b*Q          (14 bits: -4,096 to 4,096)
     d_q = a*Q - b*I
 
 ``d`` is sign-extended to 16 bits and stored in the snapshot word of the

@@ -24,7 +24,10 @@ of release 1.2. Row P5 comes from a review of the register file after
 release 1.2, which read the interface's register, reset and solver-bus
 sections against the register file and its clock crossings and priced each
 fix as a metal-only change with release 1.2's spares; it found one mismatch
-and no bus hang that the interface does not already state. Each
+and no bus hang that the interface does not already state. Rows P6 to P8
+come from a review of release 1.2.1, which worked core and register resets
+through the partitions' pilot capture and the register file's status bits,
+and read the sign-off configurations against the requirements' corners. Each
 fix is now part of the specification (*Bolsena-BSC specification*) or of
 *Bolsena-BSC interface*.
 
@@ -118,9 +121,10 @@ covers the row. *Bolsena-BSC verification plan* describes both.
      - After a core reset in mid-symbol the first transfer counts as
        subcarrier 0, so the pilots, the QPSK index and the SRAM address are
        wrong for the rest of the symbol.
-     - Each carrier is unsynchronized until its tag changes, and that
-       partial symbol captures no pilots and starts no pass.
-     - ``+test=reset_symbol`` (reset in mid-symbol)
+     - The partial symbol after a core reset captures no pilots and starts
+       no pass, and the first change of tag synchronizes both carriers
+       (row P6).
+     - ``+test=reset_symbol`` (reset in mid-symbol), ``+test=reset_one_carrier``
    * - R9
      - minor
      - A threshold write lands halfway through a pass, so chains 0 to 3 and
@@ -455,16 +459,54 @@ covers the row. *Bolsena-BSC verification plan* describes both.
        announcement set core_reset with no qualifier. A driver that checks
        STATUS at boot took the boot as failed.
      - core_reset is set by the announcement only while no decision after a
-       register reset and no resend is due, by the core seen held in reset,
-       or by a core found waiting for its resend. Three spare gates of the
-       group beside the register file carry it in metal, with the revision
-       byte moved to 0x02 (section Metal revision 0x02 of the
-       specification). A core reset shorter than one ``reg_clk`` cycle that
-       starts before the register file's synchronizer releases counts with
-       the register reset.
+       register reset and no resend is due, or by the core seen held in
+       reset (section Register file status of the specification). A core
+       reset shorter than one ``reg_clk`` cycle that starts more than two
+       ``clk`` cycles before the register file's synchronizer releases
+       counts with the register reset.
      - bench runs ``reset_order``, ``core_reset_alone``,
        ``core_reset_resend``, ``core_reset_leftover`` and the exact STATUS
-       checks after both resets, failing on release 1.2's RTL
-       (``make bench-base``); four-state reset simulation of the revised
-       netlist in both release orders; equivalence of the revised netlist
-       with the RTL
+       checks after both resets; four-state reset simulation of the
+       netlists in both release orders; equivalence of the netlists with
+       the RTL
+   * - P6
+     - serious
+     - A core reset while the FFT streams, then only the last 25 bins of
+       carrier 0 of a symbol without pilots, then a full pilot symbol with
+       clean ramps on every chain. The partition let a carrier capture
+       pilots only after it had seen its own tag change, so carrier 1
+       captured nothing, while the top started the pass at that symbol's
+       end as for any pilot symbol. The solver read carrier 1's sums and
+       words from a bank that the symbol never wrote: chains 0 to 6 were
+       rejected and chain 7 committed a ramp 195 LSB off in slope.
+     - One rule at both levels: after a core reset the first change of tag
+       synchronizes both carriers, whether or not a carrier had a transfer
+       in the partial symbol (section Pilot capture of the
+       specification).
+     - ``+test=reset_one_carrier`` (25 bins of either carrier, one transfer
+       of either, one followed by a symbol without pilots),
+       ``+test=reset_symbol``, failing on release 1.2.1's RTL (``make
+       bench-base``); the model's test of the same cases
+   * - P7
+     - minor
+     - Traffic at full rate, ``rst_n`` low for 8 cycles, then ``reg_rst_n``
+       low for 4 ``reg_clk`` cycles while the core's resend still runs.
+       STATUS read 0x00000011 against 0x00000010, because a term of the
+       set logic marked a core found waiting for its resend, although its
+       reset had ended before the register file left reset. The same
+       happened in about a third of the cases with ``reg_rst_n`` falling
+       just before ``rst_n`` rises and released after it.
+     - The term is removed. The resend runs as before.
+     - ``+test=core_reset_then_reg_reset`` (both inputs, at several points
+       of the resend and at random ``reg_clk`` phases), failing on release
+       1.2.1's RTL (``make bench-base``)
+   * - P8
+     - medium
+     - The requirements give the IR-drop limit at SS, 0.63 V, 100 C, but no
+       sign-off configuration set a corner for power, so every level's
+       power and drop ran at the typical corner (0.7 V, 25 C), and so did
+       the routed power runs, the IR maps and the combined drop.
+     - Power and drop at SS on every level, in the sign-off and in the
+       project's power, map, combined-drop and IR hot-spot ECO runs.
+     - sign-off of every level (drop at SS); ``make ir-maps``, ``make
+       combined-ir`` and their ECO runs

@@ -136,33 +136,6 @@ checksums for them, and the manifest shows whether a rebuilt layout matches.
    * - ``reports/vt_mix.txt``
      - Share of each Vt at each level and in the whole block.
 
-``make handoff-metal`` takes the same set from a metal revision: the revised
-top, the base partition after its ECO, this build's sign-off runs of
-``bsc_metal`` and ``bsc_chain_eco``, and the revision's own power, IR and
-timing runs. Its differences:
-
-.. list-table::
-   :header-rows: 1
-
-   * - file
-     - content
-   * - ``bsc/metal_changes.csv``
-     - Every pin that the revision moved: instance, cell, pin, old net and
-       new net (``-`` for none).
-   * - ``bsc/spares.csv``
-     - The base's spare list with a ``use`` column that names the revision
-       and gate of each spare it took.
-   * - ``bsc/revision_ties.csv``
-     - The ties with the driver that the revision gives each bit.
-   * - ``reports/base_compare.txt``
-     - The layers below M1 of the revised top and of the partition that it
-       carries, against the base's.
-   * - ``bsc/eco_moved_cells.txt``
-     - The base top's list, since the revision moves no cell.
-
-It holds no ``reports/layout_report.txt``: placement and the clock tree are
-the base's, whose report is the base release's.
-
 The view writer drops every exception given with ``-to``. The views therefore
 keep the combinational arc from ``reg_rst_n`` to ``reg_ack``, at least
 450 ps in the slow view of ``make abstract-top``, which the block's own
@@ -295,8 +268,8 @@ Power
 =====
 
 The block has one supply net, VDD, and one ground net, VSS, both reached on
-its M9 straps. It is timed at SS, 0.63 V, and its drop is judged at TT,
-0.7 V. The chip's bumps stand at a 50 um pitch over the whole block, VDD and
+its M9 straps. It is timed, and its power and drop are judged, at SS,
+0.63 V, 100 C. The chip's bumps stand at a 50 um pitch over the whole block, VDD and
 VSS alternating in a checkerboard, and each bump column has one VDD and one
 VSS strap on M9 under the bumps' footprint. Below them the top has M8 straps
 every 10 um, M7 straps every 10.8 um down to the spine's own M5 and M6
@@ -347,13 +320,14 @@ register's revision byte (ID[7:0]) is set by which tie cell each bit's net
 reaches. A metal revision must leave every layer below M1 as it was. ``make
 base-compare A=old.gds B=new.gds`` compares those layers of two GDS files and
 fails on any difference, so the chip can check a revised block against the
-base one before it replaces it. Software tells the revisions apart by
-ID[7:0], which is 0x01 for the base layers.
+base one before it replaces it. Software tells the layouts apart by
+ID[7:0].
 
-Release 1.2.1 is the first metal revision (ID 0x42534302). It fixes
-STATUS.core_reset after both resets and changes M1 to M4 and V1 to V3 of the
-top only; the partition is release 1.2's. *Bolsena-BSC interface* lists
-each revision's change under Revisions.
+Release 1.2.1 was a metal revision of release 1.2 (ID 0x42534302).
+Release 1.3 (ID 0x42534303) has new base layers at both levels, since its
+fix reaches the partition's pilot capture, so it replaces release 1.2.1 as
+a whole block and shares no mask with it. *Bolsena-BSC interface* lists each
+revision's change under Revisions.
 
 Instantiation
 =============

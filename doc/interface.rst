@@ -158,7 +158,8 @@ A new symbol begins at the first transfer whose ``fft_symbol`` differs from
 the tag of the symbol before it (the symbol boundary). On each carrier,
 subcarrier index k counts from 0 at the first transfer of that carrier with
 the new tag. Pilots are the subcarriers with k a multiple of 8 (pilot index
-n = k/8, 0 to 511).
+n = k/8, 0 to 511). After a core reset the first transfer is no symbol
+boundary. The first boundary is the first change of tag.
 
 Equalizer interface
 ~~~~~~~~~~~~~~~~~~~
@@ -181,8 +182,16 @@ at the rising edge of ``reg_clk`` that ends that cycle; ``reg_ack`` is 1 for
 exactly one cycle per access, and ``reg_rdata`` is valid in that cycle (0 for
 a write). A new access may be presented in the next cycle. Reads of an
 unlisted address return 0 and writes to it are ignored. An access can wait:
-while a layer-weight commit is pending (weights only), while the core takes a
-setting, and during the resend after a reset.
+while a layer-weight commit is pending (weight writes and commits), while the
+core takes a setting, and during the resend after a reset. A WEIGHT,
+PILOT_MASK or OCCUPIED write waits for a cycle that the solver leaves free on
+its bus. During a pass this can take up to 576 ``clk`` cycles (one chain's
+512 residual words and the next chain's 64 subband sums), so the resend
+after a register reset, whose 21 steps each wait at most once, can take up
+to about 5.3 us. If a layer commit is still armed in the core when the
+register reset comes, the resend's weight writes also wait for the boundary
+that flips it. CONTROL, THRESHOLD and SPACING writes do not use the bus and
+complete in about 6 ``reg_clk`` cycles.
 
 Resets
 ~~~~~~
@@ -213,14 +222,17 @@ falls.
        is set, and the core keeps running. After the release the register
        file sends the reset values to the core as pending settings and
        commits the layer weights, which take effect together at the next
-       symbol boundary. Accesses wait until this resend is complete.
+       symbol boundary. Accesses wait until the reset values and the layer
+       commit have been sent. The commit then waits for the next symbol
+       boundary like any other.
    * - both
      - As ``rst_n`` alone, with the register file at its reset values.
 
-After a core reset each carrier is unsynchronized until its symbol tag
-changes. The partial symbol after the reset is combined as usual, with k
-counted from the first transfer after the reset, but it captures no pilots
-and starts no solver pass.
+The partial symbol after a core reset is combined as usual, with k counted
+from the first transfer after the reset, but it captures no pilots and starts
+no solver pass. After a core reset the first change of symbol tag
+synchronizes both carriers, whether or not a carrier had a transfer in the
+partial symbol, so the next symbol captures pilots on both.
 
 The minimum low time of ``rst_n`` is 8 cycles of ``clk`` and of
 ``reg_rst_n`` 4 cycles of ``reg_clk``. The specification derives them.
@@ -229,7 +241,8 @@ Registers
 ---------
 
 Word addresses on ``reg_addr``. Core settings are copied to the core; the
-register file is their master copy and returns what software wrote.
+register file is their master copy and returns what software wrote. Bits
+outside the listed fields read 0 and are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +255,7 @@ register file is their master copy and returns what software wrote.
    * - 0x000
      - ID
      - RO
-     - 0x42534302
+     - 0x42534303
      - [31:8] block identifier 0x425343 ("BSC"), [7:0] revision (see
        Revisions below)
    * - 0x001
@@ -302,8 +315,8 @@ register file is their master copy and returns what software wrote.
      - LAST_PASS
      - RO
      - 0
-     - [7:0] chains accepted in the last finished pass, [15:8] chains
-       rejected
+     - [7:0] bit c set when chain c was accepted in the last finished
+       pass, [15:8] bit 8+c set when it was rejected
    * - 0x100 + 2c + l
      - WEIGHT
      - RW
@@ -317,11 +330,14 @@ register file is their master copy and returns what software wrote.
      - last ramp the solver committed for chain c: i = 0 carrier 0 start
        phase, 1 carrier 1 start phase, 2 slope; [23:0], in 2^-24 turns
 
-Counters, LAST_PASS, RAMP and STATUS.solver_busy are copied from the core
-every few ``reg_clk`` cycles, so a read can be up to 16 ``reg_clk`` cycles
-old. They read zero while the core is in reset and count again from zero
-after it. STATUS.commit_pending, STATUS.resend_busy and the sticky bits are kept
-in the register file and are current. Counters wrap. A chain that cannot be
+The counters and LAST_PASS are kept in the register file from the core's
+reports, and RAMP and STATUS.solver_busy come from the core, so a read can be
+up to 16 ``reg_clk`` cycles old. All of them read zero while the core is in
+reset and start again from zero after it. The counters and LAST_PASS also
+start again from zero after a register reset. STATUS.resend_busy and the
+sticky bits are kept in the register file and are current.
+STATUS.commit_pending is kept there too, and clears within 16 ``reg_clk``
+cycles after the copy that follows the commit's flip is complete. Counters wrap. A chain that cannot be
 fitted (fewer than two used subbands on carrier 0, or none on carrier 1)
 counts as rejected in REJECT_COUNT and LAST_PASS.
 
@@ -329,10 +345,11 @@ STATUS.core_reset is set whenever the core is in reset while the register
 file is out of reset, so after both resets it is set unless ``rst_n`` is
 released first. The register file is out of reset from the second ``reg_clk``
 edge after ``reg_rst_n`` rises, when its synchronizer releases. A core reset
-shorter than one ``reg_clk`` cycle that starts before that edge counts with
-the register reset and does not set core_reset. A commit and the resend after
-a register reset complete at a symbol boundary: while the FFT sends nothing,
-accesses that wait for them wait as long.
+shorter than one ``reg_clk`` cycle that starts more than two ``clk`` cycles
+before that edge counts with the register reset and does not set core_reset.
+Within two ``clk`` cycles of the edge either outcome is possible. A layer
+commit completes at a symbol boundary, so while the FFT sends nothing,
+accesses that wait for one wait as long.
 
 Revisions
 ~~~~~~~~~
@@ -355,6 +372,14 @@ alone can swap, so a metal revision changes it with the logic it fixes.
        first, as the register table gives. Revision 0x01 read 0x00000011
        there, because the core's reset announcement, still up when the
        register file left reset, set core_reset.
+   * - 0x42534303
+     - new base layers (release 1.3)
+     - The pilot symbol after a core reset is captured on both carriers
+       and solved when the partial symbol held transfers of one carrier
+       only. Revision 0x02 captured nothing on the other carrier and still
+       ran the pass, so chains were rejected or committed a wrong ramp.
+       STATUS reads 0x00000010 after a register reset that follows a core
+       reset, where revision 0x02 could read 0x00000011.
 
 Software that checks STATUS against its reset value at boot should accept
 0x00000011 from revision 0x01 with ``rst_n`` released first.
@@ -381,6 +406,9 @@ Meeting requests
      - Applies from the next symbol boundary.
    * - core setting access during a core reset
      - Completes in the register file; resent when the core leaves reset.
+   * - layer commit pending when the core is reset
+     - Takes effect with the resend, so the core leaves reset with the new
+       set active.
    * - access in the first cycle after a reset ends
      - Waits for the resend, then completes normally.
    * - SRAM bank write and solver read

@@ -138,12 +138,12 @@ call for. Any such register goes into the spine, where it changes neither the
 partition nor its budgets.
 
 The output register is loaded directly while the FIFO is empty, so the FIFO
-costs no latency. ``fft_ready`` is a registered function of the FIFO's free
-space, counting the transfers in flight. The FIFO must hold every transfer
-that can be in flight when ``layer_ready`` falls, plus the two that the
-registered ``fft_ready`` lets in before it falls, and one more so that
-``fft_ready`` stays high in steady traffic. At the 15-cycle limit that is
-14 + 2 + 1 = 17 entries at least.
+costs no latency. ``fft_ready`` is a registered function of a credit count
+that covers every accepted subcarrier until the equalizer takes it, so
+nothing is lost whatever ``layer_ready`` does. At the 13-cycle latency, 13
+credits are in use in steady traffic, and the FIFO holds 14 entries so that
+``fft_ready`` stays high. A crossing register added later needs one more
+entry.
 
 Pilots and the solver
 =====================
@@ -160,10 +160,14 @@ while s+1 fills the other bank, so a single-port SRAM never sees a write and a
 solver read in the same bank. The bank is the parity of a symbol counter that
 toggles at each boundary.
 
-After a core reset each carrier is unsynchronized until its symbol tag
-changes. That partial symbol is combined as usual but captures no pilots and
-starts no pass, because its subcarrier index, QPSK index and SRAM address
-would all be wrong.
+The partial symbol after a core reset is combined as usual but captures no
+pilots and starts no pass, because its subcarrier index, QPSK index and SRAM
+address would all be wrong. After a core reset the first change of symbol
+tag synchronizes both carriers, whether or not a carrier had a transfer in
+the partial symbol. A carrier's first transfer after that boundary carries
+the new tag and restarts k, so the symbol captures pilots on both carriers
+and the top starts its pass at the next boundary as for any other pilot
+symbol.
 
 Guard band
 ----------
@@ -267,7 +271,8 @@ bank s mod 2 is written again. Its results are discarded and
 ``OVERRUN_COUNT`` counts it. ``CONTROL.solver_slow`` makes the residual pass
 wait one cycle after each word, which stretches the residual to about 8,200
 cycles and the pass to about 8,800, so with saturated input every pass
-overruns. It is a test setting only.
+overruns. It is a test setting only. Clearing ``solver_enable`` stops no
+pass that has started.
 
 Commits
 =======
@@ -294,13 +299,14 @@ Software writes the ``WEIGHT`` registers and then sets
 - The register file keeps two weight sets apart: the committed set, which is
   in force in the core, and the pending set, which is what software has
   written since. A read of ``WEIGHT`` returns the pending value.
-- Each weight write goes to the partitions' shadow banks at once, unless
-  the core is in reset.
+- Each weight write goes to the partitions' shadow banks as soon as the
+  solver bus is free, unless the core is in reset.
 - A commit is one write to the layer arm address with all eight ``sol_sel``
   bits set, so every partition is armed in the same cycle and all eight flip
   at the same boundary.
 - ``STATUS.commit_pending`` is 1 from the commit until the flip and the copy
-  are complete. While it is 1, a weight write or a second commit waits,
+  are complete, and clears within 16 ``reg_clk`` cycles after the copy,
+  when the register file has a status snapshot taken after it. While it is 1, a weight write or a second commit waits,
   because a shadow write to an armed group lands in the armed set.
 - When the commit completes, the pending set becomes the committed set.
 - After a core reset the register file loads the committed set as the active
@@ -532,8 +538,9 @@ resets directly.
      - The core, with the settings it had.
      - The reset values are sent as pending settings and the layer weights
        committed, all in force at the next symbol boundary.
-       ``STATUS.settings_lost`` is set. Accesses wait until the resend is
-       complete.
+       ``STATUS.settings_lost`` is set. Accesses wait until the reset values
+       and the layer commit have been sent. The commit then waits for the
+       next symbol boundary like any other.
    * - both
      - Everything.
      - Nothing.
@@ -545,6 +552,27 @@ acknowledged it, not only while the reset lasts, so the other side sees it
 however short the reset was. The side that sees the flag drops its open
 request, and the register file uses the core's flag to set
 ``STATUS.core_reset`` and to start the resend.
+
+Register file status
+--------------------
+
+``STATUS.core_reset`` is set in the ``reg_clk`` domain by
+
+.. code-block:: text
+
+   set = core_down & ~need_core_resend_q & ~need_decision_q
+       | core_held
+
+``core_down`` is the core's reset announcement and ``core_held`` the core
+seen held in reset. An announcement that is already up when the register
+file leaves reset arrives while ``need_decision_q`` is still set, and one
+cycle later ``need_core_resend_q`` is set until the announcement ends, so the
+announcement left over from a core reset that ended during the register reset
+sets nothing. A core reset that starts while the register file runs raises a
+new announcement with both flags clear, and one that the register file sees
+held sets the bit whatever the announcement does. A core that is still
+waiting for its resend when the register file leaves reset sets nothing,
+since its reset ended before that edge. The resend still runs.
 
 Minimum reset length
 --------------------
@@ -1139,8 +1167,9 @@ hand-off.
 Revision byte
 -------------
 
-ID[7:0] is the revision, 0x01 for the base layers, so release 1.2 reads
-0x42534301 and the metal revision below 0x42534302. Each of the eight bits has its own tie-high and tie-low cell
+ID[7:0] is the revision, one value for each layout: release 1.2 read
+0x42534301, its metal revision (release 1.2.1) 0x42534302, and release 1.3,
+with new base layers, reads 0x42534303. Each of the eight bits has its own tie-high and tie-low cell
 (module ``bsc_revision``), placed side by side where the placer put them
 beside the register file's read path, and fixed. The bit's net runs to the
 cell that gives its value and the other cell's output is open. A metal
@@ -1150,81 +1179,9 @@ bit and their nets as signals, so no constant is folded into the read
 logic, and layout holds them dont-touch. ``make spare-report`` checks each
 bit's wiring and the value that it gives against the RTL's.
 
-Metal revision 0x02
--------------------
-
-The first metal revision fixes STATUS.core_reset after both resets (review
-row P5) on release 1.2's top after its IR ECO. The register file's set term
-for core_reset was the core's reset announcement ``core_down`` or a core
-found waiting for its resend. It is now
-
-.. code-block:: text
-
-   set = core_down & ~need_core_resend_q & ~need_decision_q
-       | core_held
-       | decide & status_resend_busy
-
-An announcement that is already up when the register file leaves reset
-arrives while ``need_decision_q`` is still set, and the one cycle later
-``need_core_resend_q`` is set until the announcement ends, so the
-announcement left over from a core reset that ended during the register
-reset sets nothing. A core reset that starts while the register file runs
-raises a new announcement with both flags clear, and one that the register
-file sees held (``core_held``) sets the bit whatever the announcement does.
-
-Every net of the new term already exists in release 1.2's top netlist. The
-old term, ``core_down | decide & status_resend_busy``, drives the A1 and B1
-pins of ``core_reset_q``'s OA331 gate. Since ``decide`` implies
-``~core_down``, the new term is the old one and'ed with
-``~core_down | ~need_core_resend_q & ~need_decision_q``, or'ed with
-``core_held``. Three spares of the group nearest the pins take it:
-
-.. list-table::
-   :header-rows: 1
-
-   * - spare
-     - function
-     - inputs
-   * - ``AOI21x1``
-     - ``mask_n = ~(~ncr & ~nd | ~core_down)``
-     - the QN outputs of ``need_core_resend_q`` and ``need_decision_q``,
-       and the AND2 that gives ``~core_down``
-   * - ``INVx2``
-     - ``mask = ~mask_n``
-     - ``mask_n``
-   * - ``AO22x1``
-     - ``set = old & mask | core_held & core_held``
-     - the old term, ``mask`` and the inverter that gives ``core_held``
-
-The OA331's A1 and B1 move to ``set``. The old term keeps its other load, and
-no gate is freed. ``flow/metal/core_reset.txt`` lists the gates by the base
-netlist's driver pins. The revision byte becomes 0x02: bit 0 moves from its
-tie-high to its tie-low cell and bit 1 the other way, and the cell that each
-bit leaves is left open.
-
-The revision is a script on release 1.2's database, built again by
-``make`` from release 1.2's commit in the repository's history. The metal
-stages start only when the four GDS files of that build equal the release
-run's (``flow/metal/base_gds.sha256``). They then:
-
-#. rewire the spares and ties by the list above, on the base top's routed
-   database, and remove the wires of every net whose pins changed
-   (``flow/metal/patch.tcl``);
-#. route those nets on M2 to M4 in a copy of the layout where every other
-   net is a special net, its wires within 10 um of the changed pins kept as
-   fixed shapes and those of a net with a non-default rule widened by the
-   rule's extra spacing (``flow/metal/route.tcl``), since the router would
-   otherwise move neighbouring wires and clock trunks too;
-#. take the new wires into the patched DEF, and fail on any point outside
-   5 um of the changed pins or any layer above M4 (``flow/metal/splice.py``);
-#. check the rules of the whole layout, write the final database, netlist
-   and SPEF, and merge the GDS with the base partition after its ECO.
-
-No cell is added, removed, moved or resized, fill included, so the sign-off's
-``[frozen]`` table keeps placement, base layers and the clock tree of the
-base, and holds every layer from V4 up. The change list (instance, cell,
-pin, old and new net) and the spare list with the used spares named go into
-the hand-off.
+Release 1.2.1 was a metal revision of release 1.2's top on three spare gates
+and two revision ties (run record *Metal revision 0x02 of the top*). Its
+scripts stay in ``flow/metal/`` and run at commit a781897.
 
 Workloads and power
 ===================

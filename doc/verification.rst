@@ -77,7 +77,7 @@ output fails the run. Checkers that are always on:
   acted.
 
 The bench runs once for each plusarg in the table, at most twelve runs, all
-of them together in under 40 s of simulation. ``clk`` runs at the period
+of them together in under 50 s of simulation. ``clk`` runs at the period
 given by ``+period_ns`` and ``reg_clk`` at 8.138 ns, with its phase to
 ``clk`` changed from run to run. A run passes when its last line is
 ``BENCH PASS`` and nothing failed. The bench has a watchdog, reaches nothing
@@ -125,10 +125,11 @@ inside the design, and also runs in the simulator in four states.
      - ``rst_n`` alone at its minimum length in mid-traffic and in
        mid-symbol, settings written during the reset, weights written but
        not committed before it.
-     - The partial symbol captures no pilots and starts no pass (R8),
-       settings in force after the resend (R3), committed and pending
-       weights restored (S4), an access in the first cycle after the
-       release.
+     - The partial symbol captures no pilots and starts no pass (R8), the
+       pilot symbol after a partial symbol of one carrier is captured on
+       both and every chain commits the channel's ramp (P6), settings in
+       force after the resend (R3), committed and pending weights restored
+       (S4), an access in the first cycle after the release.
    * - ``+test=reg_reset``
      - ``reg_rst_n`` alone at its minimum length while traffic runs.
      - ``STATUS.settings_lost``, the core keeps running, the reset values
@@ -165,6 +166,19 @@ inside the design, and also runs in the simulator in four states.
        reset in the cycle before and after the leftover announcement ends,
        then a W1C.
      - core_reset set by the new reset and cleared by the write (P5).
+   * - ``+then=reset_one_carrier`` (after ``backpressure``)
+     - A core reset while the FFT streams, leaving the last 25 bins of
+       carrier 0, of carrier 1, or a single transfer of either in the
+       partial symbol (the last round with a symbol without pilots after
+       it), then a pilot symbol with clean ramps on every chain.
+     - One pass, every chain accepted with ramps within the solver
+       tolerances, and the outputs bit-true with them (P6).
+   * - ``+then=core_reset_then_reg_reset`` (after ``reset_both +seed=2``)
+     - Traffic at full rate, ``rst_n`` low for 8 cycles, then ``reg_rst_n``
+       low 2, 30, 100 and 200 ``reg_clk`` cycles into the core's resend;
+       then both resets with ``reg_rst_n`` falling 0.6 to 3 ns before
+       ``rst_n`` rises, 16 times at random phases.
+     - STATUS reads exactly 0x10 each time (P7).
 
 The sign-off allows twelve bench runs, so each ``+then`` test runs in the
 same simulation after the first test ends, from idle settings and with its
@@ -172,9 +186,15 @@ own random streams; each also runs alone as ``+test=NAME``. The points where
 the core resets land are ``reg_clk`` edge counts after the release, measured
 once on the RTL (the resend runs from about edge 6 to edge 129, and the
 leftover announcement ends at edge 8). The bench does not check that a
-later RTL keeps those timings. ``make bench-base`` runs the four tests on
-release 1.2's RTL from the repository's history, where each must fail on a
-STATUS check. At the specified clocks the core's reset synchronizer
+later RTL keeps those timings. The resend after a core reset alone ends at
+about edge 230, so the register resets of ``core_reset_then_reg_reset``
+land inside it, and the test fails if ``fft_ready`` has already risen.
+``make bench-base`` runs ``reset_symbol``, ``reset_one_carrier`` and
+``core_reset_then_reg_reset`` on release 1.2.1's RTL from the repository's
+history, where each must fail on the check that its fault breaks: the
+acceptance or a ramp of the pass after the partial symbol, or a STATUS read.
+The last round of ``reset_one_carrier`` passes there too, because the
+symbol without pilots synchronizes the other carrier. At the specified clocks the core's reset synchronizer
 stretches a minimum-width reset to 9 or 10 ``clk`` cycles, so ``core_held``
 almost always sees it: a copy of the register file without the
 announcement's term in the set passed every new test, so no run shows that
