@@ -14,7 +14,8 @@ start = "build/bsc_chain/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "netlist", "logic"]
 reason = "the ECO adds grid straps and vias and moves clock leaf buffers into free sites, on the frozen routed database"
 
-# Worst drop at virus power at least 20% below the frozen database's 0.3161%
+# Worst drop at virus power at least 20% below the frozen database's 0.2405%
+# (VSS, at SS)
 [[goal]]
 figure = "ir_drop_pct"
-max = 0.2529
+max = 0.1924

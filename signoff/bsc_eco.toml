@@ -22,7 +22,8 @@ start = "build/bsc/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "netlist", "logic"]
 reason = "the ECO adds grid straps and vias and may move clock leaf buffers into free sites, on the frozen routed database"
 
-# Worst drop at virus power at least 20% below the frozen database's 1.5224%
+# Worst drop at virus power at least 20% below the frozen database's 1.6346%
+# (VDD, at SS)
 [[goal]]
 figure = "ir_drop_pct"
-max = 1.2179
+max = 1.3076
