@@ -332,9 +332,11 @@ UNIT_POWER = $(PYTHON) flow/power/unit_power.py --sustained $(POWER_SUSTAINED) -
 
 .PHONY: unit-power unit-power-bad
 
-# The databases and the power run are read as they stand, so nothing is rerun
+# The databases and the power run are read as they stand, so nothing is rerun.
+# In this build the routed power run comes first, or a parallel make reads its
+# instance powers before they are written.
 unit-power: private THREADS := $(UNIT_POWER_THREADS)
-unit-power:
+unit-power: | $(if $(filter $(abspath $(BUILD)),$(abspath $(UNIT_POWER_BUILD))),$(POWER_ROUTED_REPORTS))
 	@for file in $(UNIT_POWER_TOP_DB) $(UNIT_POWER_CHAIN_DB) $(UNIT_POWER_INSTANCES); do \
 	    test -f $$file || { echo "unit-power: $$file is missing"; exit 1; }; done
 	mkdir -p $(dir $(UNIT_POWER_TABLE))
