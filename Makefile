@@ -289,12 +289,17 @@ ci: model-test bench-ci mutants-ci $(CI_TARGETS) early-ci
 
 # Both levels from a clean checkout to GDS, the whole sign-off of each level,
 # both IR hot-spot ECOs and their sign-off, then the project's own scripts.
-# The stages read reports that a sign-off run writes, so they go in phases:
-# the partition first (the top's levels check and the partition's ECO read its
-# report), then the frozen top beside the partition's ECO, then the top's ECO.
-# A phase that fails does not stop the next, and the target fails at the end.
-# The sign-off targets are phony, so each later phase marks the earlier ones
-# done with -o.
+# The stages read reports that an earlier stage writes, so they go in phases:
+# the partition's sign-off first (the top's levels check and the partition's
+# ECO read its report), then the frozen top beside the partition's ECO, then
+# the top's ECO. The scripts follow in four groups: the simulations and power
+# runs, which write apart and run side by side, then the checks that read the
+# power runs, then those that read the IR maps, then the hand-off, which
+# gathers them all. The checks run one at a time, because several of them
+# look at the power runs' checksum files, and two makes that rewrite one such
+# file at once can fail or simulate again. A phase that fails does
+# not stop the next, and the target fails at the end. The sign-off targets
+# are phony, so each later phase marks the earlier ones done with -o.
 .PHONY: signoff-top
 # The committed IR sources must be the layout's bumps before the top is judged
 signoff-top: $(TOP)/final.gds $(CHAIN_ABSTRACT_VIEWS) check-top-sources signoff-chain $(SRAM_POWER_VIEW)
@@ -302,17 +307,21 @@ signoff-top: $(TOP)/final.gds $(CHAIN_ABSTRACT_VIEWS) check-top-sources signoff-
 	time signoff run signoff/bsc.toml --out $(BUILD)/signoff/bsc -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(BUILD)/signoff/bsc.log
 
-SIGNOFF_SCRIPTS := scan-sim reset-sim power-estimate power-routed gated-clocks unit-power ir-maps combined-ir \
-    ir-maps-eco combined-ir-eco ir-eco-goals flat-timing flat-timing-eco vt-mix layout-report spare-report \
-    spare-report-bad base-compare-bad bench-base handoff
-SIGNOFF_DONE := -o signoff-chain -o signoff-top -o signoff-chain-eco
+SIGNOFF_RUNS := scan-sim reset-sim power-estimate power-routed
+SIGNOFF_CHECKS := gated-clocks unit-power ir-maps ir-maps-eco flat-timing flat-timing-eco vt-mix layout-report \
+    spare-report spare-report-bad base-compare-bad bench-base
+SIGNOFF_DROPS := combined-ir combined-ir-eco ir-eco-goals
+SIGNOFF_DONE := -o signoff-chain -o signoff-top -o signoff-chain-eco -o signoff-top-eco
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-chain || status=1; \
 	$(MAKE) --no-print-directory -o signoff-chain signoff-top signoff-chain-eco || status=1; \
-	$(MAKE) --no-print-directory $(SIGNOFF_DONE) signoff-top-eco || status=1; \
-	$(MAKE) --no-print-directory $(SIGNOFF_DONE) -o signoff-top-eco $(SIGNOFF_SCRIPTS) || status=1; \
+	$(MAKE) --no-print-directory -o signoff-chain -o signoff-top -o signoff-chain-eco signoff-top-eco || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_DONE) $(SIGNOFF_RUNS) || status=1; \
+	$(MAKE) --no-print-directory -j1 $(SIGNOFF_DONE) $(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -j1 $(SIGNOFF_DONE) $(SIGNOFF_DROPS) || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_DONE) handoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a phase failed, see above"; fi; \
 	exit $$status
 
