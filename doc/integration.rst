@@ -283,24 +283,25 @@ The partition's run feeds it at every M6 supply pin, and the top's run
 feeds the top at points under each bump and draws each partition's own
 power through its M6 pins.
 
-Under the power virus the block draws about 153 mW in sign-off's own power
-run (the eight partitions at 17.3 mW each, the 32 SRAMs counted at 2.5 mW
-each), and its routed standard cells 101 mW in the gate-level virus window
-at TT, against 76 mW in the sustained workload's window (run record *Clock
-gating of the idle solver*). The solver's clock is gated, so a symbol
-without a solver pass draws less than one with it.
+Under the power virus the block draws about 147 mW at SS in sign-off's own
+power run (the eight partitions at 16.8 mW each, the 32 SRAMs counted at 2.5
+mW each), and its routed standard cells 91 mW in the gate-level virus window,
+against 71 mW in the sustained workload's window (run record *Release run
+from a clean checkout*, section Release 1.3). The solver's clock is gated,
+so a symbol without a solver pass draws less than one with it.
 
 The hand-off is taken from the IR hot-spot ECO of both levels, which added
-straps and vias over the hot spots of the frozen design and moved 14 clock
-leaf buffers inside the partition by up to ten sites (specification, section
+straps and vias over the hot spots of the frozen design and moved 8 clock
+leaf buffers inside the partition by up to five sites (specification, section
 IR hot-spot ECO). The netlists, pins and outline are those of the frozen
 design. ``bsc_chain/eco_moved_cells.txt`` and ``bsc/eco_moved_cells.txt``
 list every moved cell, and ``ir/combined.txt`` gives the combined drop of
-both levels at 1.25 times the power of each workload. In the release run
-(run record *Release run from a clean checkout*, section Release 1.1) sign-off
-read 0.181% on VDD and 0.188% on VSS in the partition and 1.051% and 1.012% at
-the top, and the combined drop at 1.25 times virus power was 1.94% and 1.77%
-from the IR maps, whose powers are higher than sign-off's.
+both levels at 1.25 times the power of each workload. In the release run of
+release 1.3, sign-off read 0.171% on VDD and 0.160% on VSS in the partition
+and 1.256% and 1.209% at the top, and the combined drop at 1.25 times virus
+power was 2.118% and 2.115% from the IR maps, whose powers are higher than
+sign-off's. The frozen design before the ECO reached 3.051% on VDD there,
+over the 3% limit, which is why the hand-off is the ECO's.
 
 Test
 ====

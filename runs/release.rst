@@ -1,6 +1,187 @@
 Release run from a clean checkout
 =================================
 
+Release 1.3
+-----------
+
+Release 1.3 mends two faults of release 1.2.1's RTL (review rows P6 and P7)
+and judges power and drop at SS (row P8), so both levels were laid out again
+from synthesis. ``make -j2 -k signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8``
+started at 10:01 in a fresh clone of 0207275 beside the locked limits, with
+an empty ``build/`` and an empty home folder. Its sign-off phases passed:
+
+.. list-table:: Sign-off in the release run
+   :header-rows: 1
+
+   * - configuration
+     - time
+     - verdict
+   * - ``bsc_chain``
+     - 15 min 44 s
+     - SIGNOFF PASS, 28 passed
+   * - ``bsc_chain_eco``
+     - 20 min 56 s
+     - SIGNOFF PASS, 29 passed (frozen included)
+   * - ``bsc``
+     - 34 min 37 s
+     - SIGNOFF PASS, 29 passed (levels included)
+   * - ``bsc_eco``
+     - 30 min 38 s
+     - SIGNOFF PASS, 30 passed (frozen and levels included)
+
+The scripts that followed went wrong in the build, not in the design. With
+``-j2``, ``unit-power`` started before the routed power run had written its
+instance powers (``unit-power: build/power/routed/workload_s4_instances.txt
+is missing``), and the sub-make of ``ir-maps`` simulated the gate-level
+windows again while the routed power run's sub-make was doing the same, so
+one deleted the other's raw SAIF:
+
+.. code-block:: text
+
+   activity: build/power/gate/workload_s4_raw.saif: the simulator wrote no SAIF
+   make[2]: *** [flow/power.mk:195: build/power/gate/workload_s4.saif] Error 1
+   make[2]: *** Deleting file 'build/power/gate/workload_s4.saif'
+
+The run was stopped at 108 min, after all four sign-offs. 2a7fe0c makes the
+routed power reports order-only prerequisites of ``unit-power``, and 0d9a26c
+runs the scripts of ``make signoff`` in four groups, the checks one at a
+time. Both change only the Makefile and ``flow/power.mk``, which no stage's
+checksum reads, so the clone was moved to 0d9a26c and the four groups were
+run in it by hand, exactly as ``make signoff`` runs them there (22 min 22 s).
+Every stage before them kept its checksum, and no database was rebuilt.
+
+All of the project's scripts passed but one. The combined drop of the frozen
+databases at 1.25 times virus power is 3.051% on VDD, over the 3% of the
+specification (``signoff/pending``, row ``combined_ir``):
+
+.. code-block:: text
+
+   workload     rail partition from         top from         sum   x1.25   x1.25  limit  result
+   virus_s4     VDD      0.287 map        2.153 map        2.440   3.051   19.22   3.00  FAIL
+   virus_s4     VSS      0.319 map        1.908 map        2.227   2.784   17.54   3.00  PASS
+   virus_s4 top power: map 171.45 mW, sign-off 147.40 mW
+   combined IR: FAIL, 1 rail over 3.00% at 1.25 times power
+
+The map figures rest on the routed power run, 16% above sign-off's own power
+at the top, and the check takes the larger. Sign-off's figures give 2.33%.
+The same maps put the frozen top at 2.15% on VDD, over its 2.0% share (the
+maps report it, sign-off's 1.635% judges it). The ECO databases, which are
+the hand-off, hold 2.118% on VDD and 2.115% on VSS. At the typical corner
+release 1.2's frozen databases had passed at 2.90% and 2.53%, with the
+frozen top's VDD map already over its share (2.03%), so the corner took a
+thin margin away.
+
+.. list-table:: Figures of the release run
+   :header-rows: 1
+
+   * - figure
+     - ``bsc_chain``
+     - ``bsc_chain_eco``
+     - ``bsc``
+     - ``bsc_eco``
+   * - setup slack at SS
+     - +38.7 ps
+     - +38.5 ps
+     - +6.2 ps
+     - +7.1 ps
+   * - hold slack at FF
+     - +7.2 ps
+     - +7.3 ps
+     - +8.5 ps
+     - +8.5 ps
+   * - IR drop at virus power at SS, VDD
+     - 0.227%
+     - 0.171% (24.5% lower)
+     - 1.635%
+     - 1.256% (23.2% lower)
+   * - IR drop at virus power at SS, VSS
+     - 0.2405%
+     - 0.160% (33.5% lower)
+     - 1.516%
+     - 1.209% (20.2% lower)
+   * - power at SS, sign-off's own run
+     - 16.76 mW
+     - 16.76 mW
+     - 147.40 mW
+     - 147.40 mW
+   * - cell area
+     - 4,541 um2
+     - 4,541 um2
+     - 5,909 um2
+     - 5,909 um2
+   * - mutants caught, all / control
+     - 29 of 30 / 18 of 20
+     - 29 of 30 / 18 of 20
+     - 28 of 30 / 18 of 20
+     - 28 of 30 / 18 of 20
+   * - coverage, lines / branches
+     - 99.1% / 99.2%
+     - 99.1% / 99.2%
+     - 99.2% / 98.7%
+     - 99.2% / 98.7%
+
+The top's setup slack fell from +18.0 ps in release 1.2 to +6.2 ps. Its worst
+path runs from ``u_solver.pilot_last_q`` into the fit's offset register, as
+in flat timing, and the layout of the new netlist placed the solver a little
+differently; it is still positive at every corner. Power at SS is about 6%
+lower than the typical corner's figure of release 1.2 (147.40 against
+156.91 mW), since the lower supply cuts switching power more than the
+higher temperature raises leakage (0.77 mW at the top). The drops are higher
+all the same, because a drop at 0.63 V is a larger share of the supply:
+
+.. list-table:: Drop at virus power, sign-off, before and after release 1.3
+   :header-rows: 1
+
+   * - database
+     - release 1.2, TT, 0.7 V (VDD / VSS)
+     - release 1.3, SS, 0.63 V (VDD / VSS)
+   * - ``bsc_chain``
+     - 0.218% / 0.257%
+     - 0.227% / 0.2405%
+   * - ``bsc_chain_eco``
+     - 0.162% / 0.144%
+     - 0.171% / 0.160%
+   * - ``bsc``
+     - 1.399% / 1.299%
+     - 1.635% / 1.516%
+   * - ``bsc_eco``
+     - 1.075% / 1.036%
+     - 1.256% / 1.209%
+
+The layouts are not the same between the columns, so the table mixes the
+corner with the new netlists; the shares hold at both. The ECO goals were set
+from the frozen sign-off of the working build at 0207275's parent: 0.1924%
+for the partition and 1.3076% for the top, 20% under the worse rail.
+
+The scripts' figures: power estimate ratio 1.303 and routed ratio 1.296
+(91.45 against 70.59 mW of standard cells over half-symbol windows), gated
+clocks PASS on both runs, flat timing +4.7 ps setup and +6.9 ps hold with a
+flat clk spread of 26.3 ps at SS (29.8 ps at FF, which the bound does not
+judge), SLVT 11.0% of the partition, 10.3% of the top and 10.9% of the block,
+every spare group complete at both levels (19.22 um and 24.50 um to the
+nearest), scan shift and four-state reset simulation PASS at both levels
+(ID 0x42534303), ``make bench-base`` failing each new run on release 1.2.1's
+RTL as it must, and ``make handoff`` with 66 files. The four GDS files equal
+the working build's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - SHA-256 (first 12 digits)
+   * - ``bsc_chain``
+     - ``693ad1a51cf8``
+   * - ``bsc``
+     - ``58d23e84ef57``
+   * - ``bsc_chain_eco``
+     - ``9bce15410370``
+   * - ``bsc_eco``
+     - ``fd5753dcdc15``
+
+``signoff run --release`` on the release run's databases, beside its later
+stages at three jobs each, gave SIGNOFF PASS for ``bsc_chain`` (29 passed)
+and ``bsc_chain_eco`` (30 passed). @RELEASE_TOP@
+
 Release 1.2.1
 -------------
 

@@ -462,3 +462,23 @@ records beside this table give the paths, causes and fixes.
      - 0
      - SIGNOFF PASS for ``bsc_chain``, ``bsc_chain_eco`` and ``bsc_metal`` and every own script; base GDS equal to release 1.2's; masks M2 to M4 and V1 to V3 changed; power ratio 1.312; combined drop 2.19% / 1.84%
      - ``release.rst``
+   * - release 1.3 working build (new RTL, power and drop at SS), before 0207275
+     - both levels and both ECOs
+     - GDS, whole sign-off of the four configurations
+     - +38.7 partition, +6.2 top, +7.1 top ECO
+     - 0
+     - +7.2 partition, +8.5 top at FF
+     - 0
+     - 0
+     - frozen drop at SS 0.2405% partition, 1.6346% top, which set the ECO goals at 0.1924% and 1.3076%; ECO 0.1714% and 1.2559%
+     - ``release.rst``
+   * - release 1.3, ``make -j2 -k signoff`` of 0207275 in a clean clone, scripts at 0d9a26c in the same clone (see the record)
+     - both levels and both ECOs
+     - GDS, whole sign-off of four configurations, own scripts
+     - +38.5 partition, +7.1 top; flat +4.7
+     - 0
+     - +7.3 partition, +8.5 top, flat +6.9 at FF
+     - 0
+     - 0
+     - SIGNOFF PASS for all four; every own script but the frozen combined drop (3.051% VDD, pending); ECO combined 2.118% / 2.115%; power ratio 1.296 at SS
+     - ``release.rst``
