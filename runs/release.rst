@@ -150,7 +150,7 @@ all the same, because a drop at 0.63 V is a larger share of the supply:
 
 The layouts are not the same between the columns, so the table mixes the
 corner with the new netlists; the shares hold at both. The ECO goals were set
-from the frozen sign-off of the working build at 0207275's parent: 0.1924%
+from the frozen sign-off of the working build before 0207275: 0.1924%
 for the partition and 1.3076% for the top, 20% under the worse rail.
 
 The scripts' figures: power estimate ratio 1.303 and routed ratio 1.296
@@ -180,7 +180,10 @@ the working build's:
 
 ``signoff run --release`` on the release run's databases, beside its later
 stages at three jobs each, gave SIGNOFF PASS for ``bsc_chain`` (29 passed)
-and ``bsc_chain_eco`` (30 passed). @RELEASE_TOP@
+and ``bsc_chain_eco`` (30 passed), and then for ``bsc`` (30 passed, 79 min)
+and ``bsc_eco`` (31 passed, 80 min). The release bars of the sign-off do
+not include the project's scripts, so they leave the frozen combined drop
+open.
 
 Release 1.2.1
 -------------
