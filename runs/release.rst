@@ -185,6 +185,9 @@ and ``bsc_eco`` (31 passed, 80 min). The release bars of the sign-off do
 not include the project's scripts, so they leave the frozen combined drop
 open.
 
+A dry run of ``.ci/run`` on c1062ea, whose code later commits leave as it
+is, passed in 13 min 37 s in a clean clone with an empty home folder.
+
 Release 1.2.1
 -------------
 
