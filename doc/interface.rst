@@ -184,14 +184,15 @@ a write). A new access may be presented in the next cycle. Reads of an
 unlisted address return 0 and writes to it are ignored. An access can wait:
 while a layer-weight commit is pending (weight writes and commits), while the
 core takes a setting, and during the resend after a reset. A WEIGHT,
-PILOT_MASK or OCCUPIED write waits for a cycle that the solver leaves free on
-its bus. During a pass this can take up to 576 ``clk`` cycles (one chain's
-512 residual words and the next chain's 64 subband sums), so the resend
-after a register reset, whose 21 steps each wait at most once, can take up
-to about 5.3 us. If a layer commit is still armed in the core when the
-register reset comes, the resend's weight writes also wait for the boundary
-that flips it. CONTROL, THRESHOLD and SPACING writes do not use the bus and
-complete in about 6 ``reg_clk`` cycles.
+PILOT_MASK or OCCUPIED write, or a write to CONTROL with layer_commit set,
+waits for a cycle that the solver leaves free on its bus, since the commit
+goes to the partitions as the layer arm write. During a pass this can take up
+to 576 ``clk`` cycles (one chain's 512 residual words and the next chain's 64
+subband sums), so the resend after a register reset, whose 21 steps each wait
+at most once, can take up to about 5.3 us. If a layer commit is still armed in
+the core when the register reset comes, the resend's weight writes also wait
+for the boundary that flips it. Other CONTROL writes, THRESHOLD and SPACING
+writes do not use the bus and complete in about 6 ``reg_clk`` cycles.
 
 Resets
 ~~~~~~

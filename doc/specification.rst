@@ -299,8 +299,9 @@ Software writes the ``WEIGHT`` registers and then sets
 - The register file keeps two weight sets apart: the committed set, which is
   in force in the core, and the pending set, which is what software has
   written since. A read of ``WEIGHT`` returns the pending value.
-- Each weight write goes to the partitions' shadow banks as soon as the
-  solver bus is free, unless the core is in reset.
+- Each weight write goes to the partitions' shadow banks, and each commit to
+  their arm bits, as soon as the solver bus is free, unless the core is in
+  reset. During a pass the host's access waits for that free cycle.
 - A commit is one write to the layer arm address with all eight ``sol_sel``
   bits set, so every partition is armed in the same cycle and all eight flip
   at the same boundary.
